@@ -1,0 +1,43 @@
+{
+  "top": "rmac",
+  "files": [
+    "rtl/rmac_sync.sv",
+    "rtl/rmac_reset_sync.sv",
+    "rtl/rmac_clock_gate.sv",
+    "rtl/rmac_sram_data.sv",
+    "rtl/rmac_sram_tag.sv",
+    "rtl/rmac_fill_tracker.sv",
+    "rtl/rmac_lookup.sv",
+    "rtl/rmac_invalidate.sv",
+    "rtl/rmac_host_if.sv",
+    "rtl/rmac_merge_slice.sv",
+    "rtl/rmac_response_slice.sv",
+    "rtl/rmac_regs.sv",
+    "rtl/rmac.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.11, "target_ns": 1.111},
+    {"port": "reg_clk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rmac_tb",
+    "files": ["model/rmac_ref.sv", "tb/rmac_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rmac_ref.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rmac.sdc"]},
+  "goal": {"figure": "bench_hit_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,186 @@
+=============================
+Heaven-RMAC integration notes
+=============================
+
+Heaven-RMAC (level and module ``rmac``) is the remote memory access read
+cache of the NIC, a hard block of 556 x 139 um in ASAP7 that closes at
+900 MHz at SS. It sits in the slot between the host interface's transaction
+layer to the north and the RMA engine to the south. The ports, registers,
+order rules and resets are specified in the interface specification, and the
+floorplan, budgets and power grid in the plan. These notes collect what the
+chip team needs to place, connect and time it.
+
+Instances
+=========
+
+The NIC carries two instances of ``rmac``, one for each host link. They share
+no state and no handshake. Each has its own register port, its own resets and
+its own 16 scan chains, and they may share the ``core_clk`` and ``reg_clk``
+nets. A reset of one instance is a reset of its own link only.
+
+Each instance is placed unrotated (R0), so that its north pins face the host
+transaction layer, its south pins the RMA engine, and its clock, reset,
+register and scan pins the west side of the slot.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Input
+     - Requirement
+     - Minimum reset length
+   * - ``core_clk``
+     - 900 MHz, timed at 1110 ps with 33 ps setup and 8 ps hold uncertainty
+     -
+   * - ``reg_clk``
+     - 100 MHz, asynchronous to ``core_clk``
+     -
+   * - ``core_rst_n``
+     - Asynchronous, active low, synchronized inside
+     - Low across 4 rising edges of ``core_clk``
+   * - ``reg_rst_n``
+     - Asynchronous, active low, synchronized inside
+     - Low across 4 rising edges of ``reg_clk``
+
+Both clocks must run while their reset is low. At power-up both resets are
+asserted together. In scan shift (``scan_en`` = 1) both clocks run at
+100 MHz.
+
+Link reset
+----------
+
+``core_rst_n`` is a reset of the link. The host transaction layer and the RMA
+engine must drop every request in flight to or from this instance with it.
+After the reset the host returns no fill data for a fill request made before
+it, and the engine expects no response to a lookup accepted before it. The
+simplest way to meet this is to drive the link's reset in the host
+transaction layer and the engine from the same source as ``core_rst_n``.
+
+Rules for the neighbours
+========================
+
+* The host must return, for each fill request, data that includes every host
+  write it accepted before that fill request's transfer. Fill requests and
+  host writes leave the block in one order, each on its own channel.
+* The host returns fill data with the ``fr_tag`` of the request it answers,
+  in any order.
+* The RMA engine keeps at most 64 lookups in flight with distinct IDs and
+  takes responses in any order.
+* The engine gets no write acknowledgement. A lookup accepted after
+  ``wt_ready`` has returned high sees the write, and one accepted earlier may
+  not.
+
+Pin sides
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Interfaces
+     - Pins
+   * - North
+     - Fill request, fill data, flush command, host write
+     - 1,306
+   * - South
+     - Lookup request, write-through, response
+     - 1,215
+   * - West
+     - Register port, clocks, resets, scan
+     - 112
+
+The data path is sliced, so bits 128s to 128s+127 of every 512-bit bus sit
+on the north and south edges above and below slice s. Slice 0 starts at
+x = 12 um, slice 1 at 119 um, slice 2 at 330 um and slice 3 at 437 um, each
+107 um wide. The control pins sit between x = 226 and 330 um. The neighbours'
+512-bit buses should be ordered to match, so that no bus crosses the slot
+along its length. Signals use M1 to M7 only.
+
+Boundary timing
+===============
+
+Port budgets count from the mean arrival of ``core_clk`` at the block's
+registers, and every output comes straight from a flop. The block is timed
+with each input driven by ``BUFx2_ASAP7_75t_R`` and each output loaded with
+5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``lk_*``, ``wt_*``, ``rsp_*``
+     - ``core_clk``
+     - 390 ps
+     - 500 ps
+   * - ``fr_*``, ``fd_*``, ``fl_*``, ``hw_*``
+     - ``core_clk``
+     - 450 ps
+     - 500 ps
+   * - ``reg_*``
+     - ``reg_clk``
+     - 4 ns (40%)
+     - 4 ns (40%)
+   * - ``scan_*`` in shift
+     - both
+     - 40% of 10 ns
+     - 40% of 10 ns
+
+The minimum input and output delay is 0 on every port. The chip's own paths
+to and from the block must fit the delays above. The block holds its port
+registers within 55 ps of its mean clock arrival, so the chip can treat the
+block's ports as clocked at that mean.
+
+Power and IR drop
+=================
+
+The block is fed from bumps placed over it. Each rail has a bump site every
+50 um in both directions, the two rails offset by 25 um along the strip, which
+is about 11 x 3 sites a rail. The block's top mesh is on M8 and M9, and each
+bump feeds it over the bump's 16 um footprint on M9. The chip must place its
+bumps on these sites, because the block's IR figures hold only with them.
+
+The block's static drop is within 3% of the supply on each rail, measured from
+its bump sites to the cell rails, with 4 mW for each data macro and 2 mW for
+each tag macro. That is the block's share of the drop budget. The drop from the
+package to the bump sites adds to it, so the chip keeps its own levels within
+the rest of its total budget.
+
+Scan
+====
+
+There are 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by the
+flow. Chains 0 to 14 hold the ``core_clk`` domain, spare flops included, and
+chain 15 holds the ``reg_clk`` domain. ``scan_en`` = 1 selects shift, with
+both clocks at 100 MHz, and opens every clock gate. In the RTL ``scan_out`` is
+tied to 0, so the chains exist only in the netlist.
+
+Hand-off views
+==============
+
+The Makefile builds these views from the final routed database. They are not
+committed.
+
+* GDS of the block.
+* LEF abstract with the pins on their sides and the routing blockage.
+* Liberty timing model of the block at the slow and fast corners. Paths
+  through the SRAM macros rest on their typical-only view and are estimates.
+* Verilog netlist, final, with spare cells and scan chains.
+* SPEF extracted from the final layout.
+* SDC for each mode, ``func`` and ``shift``.
+
+Revision A1 is a metal-only change of A0 with the same footprint, pins and
+cell placement, and it comes with its own set of these views.
+
+Status
+======
+
+The block is not signed off until one full sign-off run passes at every level.
+For what is met and what is still open, see the README status table.

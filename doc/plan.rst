@@ -1,0 +1,549 @@
+=====================
+Heaven-RMAC plan
+=====================
+
+Heaven-RMAC is the remote memory access read cache of the NIC. It holds
+64-byte host lines in 4 ways by 256 sets (64 KiB), each tagged by a 48-bit
+virtual address, an 8-bit translation context and a 4-bit context epoch.
+Lookups come from the RMA engine on the south edge, and fill requests, fill
+data, flushes and host writes pass the host transaction layer on the north
+edge. Writes go through to the host and are merged into hit lines by
+read-modify-write, because the macros have no write mask. The NIC carries two
+instances, one per host link.
+
+The block is one flat level, ``rmac``, in ASAP7 at 900 MHz at SS (0.63 V,
+100 C). We constrain and simulate ``core_clk`` at 1110 ps, a whole number of
+picoseconds per half period, which gives 64 B / 1.110 ns = 57.66 GB/s for a
+hit stream against the required 57.6 GB/s. What is seen at the
+ports and registers is specified in the interface specification.
+
+Design
+======
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Unit
+     - Module
+     - Contents
+   * - Lookup pipeline
+     - ``rmac_lookup``
+     - Slot arbiter, tag and epoch compare, hit way, pseudo-LRU (3 bits a
+       set), line valid bits (1024 flops)
+   * - Fill tracker
+     - ``rmac_fill_tracker``
+     - ``TRACKER_DEPTH`` entries, match against every lookup and invalidate,
+       merge or allocate, poison, free count, allocate permit register,
+       request table (64 IDs)
+   * - Invalidation engine
+     - ``rmac_invalidate``
+     - Flush command register, epoch table (256 x 4 bits in flops), sweep
+       sequencer, range filter for lookups
+   * - Write-through merge path
+     - ``rmac_merge_slice`` (x4)
+     - Byte merge of a write into a hit line, host write register
+   * - Read-response path
+     - ``rmac_response_slice`` (x4)
+     - Way mux, fill data bypass, response queue
+   * - Host interface
+     - ``rmac_host_if``
+     - One queue in slot order for fill requests and host writes, fill data
+       register
+   * - Register port
+     - ``rmac_regs``
+     - 32-bit request/acknowledge port on ``reg_clk``, core-side register
+       file, event counters
+   * - Wrappers
+     - ``rmac_sram_data``, ``rmac_sram_tag``, ``rmac_clock_gate``,
+       ``rmac_sync``, ``rmac_reset_sync``
+     - ``fakeram_256x128``, ``fakeram_256x64``, ``ICGx1_ASAP7_75t_R``,
+       two-flop synchronizer, reset synchronizer
+
+The fill tracker is the largest unit and the one whose depth sizes the block.
+``TRACKER_DEPTH`` may lie between 24 and 48. It is chosen after the first
+synthesis as the depth that brings the logic cell count (buffers and ties
+aside) nearest 50,000. The chosen depth is 32 (set from the first synthesis,
+see runs/).
+
+Pipeline
+--------
+
+Every operation takes a slot in one pipeline, so the order of slots is the
+order of effect. The slot kinds are lookup, write-through read, merge write,
+fill install, fill response, sweep read and flush. The arbiter registers its
+grant one edge before the slot's request enters the tag stage. For lookups
+that registered grant is ``lk_ready`` itself, so an accepted lookup always
+enters the tag stage at its accepting edge and is never delayed by another
+source. Fill data, write-throughs and flushes wait in their own input
+registers until they are granted, and their ready flops are low while those
+registers are full.
+
+We call the accepting edge E0 and the cycle between edges E(k-1) and Ek cycle
+k. A hit runs as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - grant
+     - ``lk_ready`` high, set at E(-1) by the arbiter. The lookup is
+       registered at E0.
+   * - 1
+     - tag
+     - Set index to the four tag macros, which sample it at E1
+   * - 2
+     - compare
+     - Tag words valid after the macro's clock-to-output. Tag, context and
+       epoch compare, tracker match, merge or allocate, poison, PLRU and
+       valid-bit update
+   * - 3
+     - data
+     - Address and enable to the four data macros of the hit way, sampled at
+       E3
+   * - 4
+     - respond
+     - Data out of the macros, way mux in each slice, response register
+       loaded at E4
+   * - 5
+     -
+     - ``rsp_valid`` high, sampled by the RMA engine at E5
+
+The tag macro needs one edge to take the address (E1) and the data macros
+one more after the compare has picked the way (E3), and each macro read
+leaves its data for the next cycle only. With one cycle to decide the lookup
+and one to steer the data, the response register loads at E4 and the engine
+samples ``rsp_valid`` at E5, so a hit takes 5 cycles. The specification's
+limit is 6, and we keep the spare cycle for a repeater stage if the layout
+needs one.
+
+Flop state (valid bits, PLRU, epoch table, tracker entries, request table) is
+read and written in the compare cycle, so each slot sees the effect of every
+earlier slot. A macro is written in the writing slot's own cycle for it. A
+fill install writes the tag word in its tag cycle and the data words in its
+data cycle. A write-through takes three consecutive slots. Its read slot finds
+the hit way and poisons a matching tracker entry, the next slot is left empty
+while the line is merged, and the merge write slot writes the merged line in
+its data cycle. A sweep is rate-limited to one slot in four, counted over
+slots that are not fill install or fill response, which bounds how long a
+flush can wait. The slot rules and the outcomes of slots that meet on one
+line are given in the interface specification.
+
+Queues and credits
+------------------
+
+Responses are never stalled inside the pipeline. Each slice has a response
+queue in its south band, bypassed when empty. A lookup or fill response slot
+is granted only while the queue has an entry for it and for every response
+slot already granted and not yet in the queue. The entry that is popped at
+the same edge as the grant counts as free.
+
+A response slot granted at edge G enters the queue at G+5 (load at G+1, then
+tag, compare, data and respond cycles). When the arbiter decides at edge e,
+the slots granted at e-1 to e-5 are still in flight, which is 5 entries, and
+the new slot needs a sixth. With one response presented and popped at every
+edge the queue then sustains one hit per cycle, so the depth is 6 lines,
+counting the output register. A smaller queue would cap the hit rate at 5 in
+6 cycles.
+
+Lookups and write-through reads may put a descriptor in the host queue in
+their compare cycle, which a pipeline that cannot stall must always have room
+for. A lookup or write-through read slot is therefore granted only while the
+host queue has room for it and for every such slot granted and not yet past
+its compare cycle. A slot granted at G enqueues at G+3, so 3 slots are in
+flight at each decision. With the head entry presented, a full rate of misses
+needs 1 + 3 + 1 = 5 entries, and we use 8 so that 3 cycles of host
+backpressure pass without taking a slot from lookups. Each descriptor holds
+59 bits (line address, context, class and tag). A write-through read slot
+also needs the single 512-bit host write data register to be free. Fill,
+merge write, flush and sweep slots are not held by the host queue credit.
+
+Memories
+--------
+
+Data sits in sixteen ``fakeram_256x128`` macros, one per way and 128-bit
+slice, addressed by set. Tags sit in four ``fakeram_256x64`` macros, one per
+way. Each tag word holds a 34-bit address tag, the 8-bit context and the
+4-bit epoch saved at allocation, and its upper 18 bits are written as zero.
+Valid bits, PLRU state and the epoch table are flops, so invalidation needs
+no macro write slot.
+
+The kit's Liberty for both macros is a typical-corner view only. It gives a
+clock-to-output of 218 ps and a setup and hold of 50 ps on every input. Sign-off
+derates instances with only a typical view by 10%, so we plan with 240 ps
+for the read. Every figure below that rests on these values is marked as an
+estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+   * - ``core_clk``
+     - ``core_clk``
+     - 1110 ps
+     - 10 ns
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 10 ns
+     - 10 ns
+
+The two clocks are asynchronous. The register port crosses by a four-phase
+request/acknowledge handshake with two-flop synchronizers, and its address,
+write data and read data are held stable across the crossing. Its paths are
+bounded by ``set_max_delay`` of one ``core_clk`` period.
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous active-low inputs. Each
+passes a three-flop synchronizer without reset of its own. The second stage
+resets the ready flops (and on the register side the request capture flop),
+and the third stage resets every other flop of the domain synchronously, so
+every flop can be a scan flop and no port accepts a transfer at an edge where
+the logic behind it is in reset. The core-side read data hold register and
+the synchronizers have no reset. ``core_rst_n`` is a reset of the link. The
+minimum lengths and what each reset does alone are given in the interface
+specification.
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
+clocks at 100 MHz). There are 16 scan chains. Chain 15 holds the ``reg_clk``
+domain and chains 0 to 14 the ``core_clk`` domain, spare flops included. Clock
+gates take ``scan_en`` on their test enable.
+
+Floorplan
+=========
+
+Outline and regions
+-------------------
+
+The block sits in a 4:1 slot between the host transaction layer (north) and
+the RMA engine (south). The data path is bit-sliced along the strip. Slice s
+carries bits 128s to 128s+127 of every 512-bit bus, and its pins sit on the
+north and south edges directly above and below its four data macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - x range (um)
+     - Region
+   * - 0 to 12
+     - West end with the ``reg_clk`` logic, clock entry and west-edge pins
+   * - 12 to 119
+     - Slice 0
+   * - 119 to 226
+     - Slice 1
+   * - 226 to 330
+     - Control region with the tag macros (2 x 2, pins facing an inner
+       channel), the tracker, epoch table, lookup pipeline, request table
+       and register file
+   * - 330 to 437
+     - Slice 2
+   * - 437 to 544
+     - Slice 3
+   * - 544 to 556
+     - East end
+
+A slice is 4 x 16.72 = 66.88 um of macros plus two channels of about 20 um,
+about 107 um in all. The macros stand upright, so their single pin edge
+(every signal pin of the kit's macros is on one 84 um side, on M4) is
+vertical. They are placed in two mirrored pairs a slice, each pair with its
+pin edges facing one channel, and the channel holds the slice's way mux,
+merge logic and macro drivers. The backs of neighbouring pairs abut, across
+slice boundaries too, so no sliver of rows is left between macros. The four
+tag macros sit in the control region in two columns of two (2 x 42 = 84 um
+high), pin edges facing a channel of their own, with the tracker beside them
+to keep the compare's fan-out short.
+
+The macros are centred in height, which leaves bands of (139 - 84) / 2 =
+27.5 um above and below. The fill data and host write registers sit in the
+north band above their slice, and the response queue and write-through
+registers in the south band below it. The macros block M1 to M4 only, so the
+512-bit buses cross the macro row on M5 and M7 as well as through the
+channels. A slice needs about 400 vertical wires across the row (fill data
+to the response bypass, write data to the host write register, read data to
+the response queue), against more than 2,000 M5 tracks over its width.
+
+Pin sides
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Density
+   * - North
+     - Fill request, fill data, flush command, host write
+     - 1,306
+     - 272 a slice over 107 um, 218 over the control region's 104 um
+   * - South
+     - Lookup request, write-through, response
+     - 1,215
+     - 272 a slice, 127 over the control region
+   * - West
+     - Register port, clocks, resets, scan
+     - 112
+     - over 139 um
+
+A slice's north pins are ``fd_data``, ``hw_data`` and ``hw_be`` for its bits,
+and its south pins ``wt_data``, ``wt_be`` and ``rsp_data``. At 272 pins over
+107 um there is one pin every 0.39 um, about eight M5 tracks. The control
+pins (valids, readies, addresses, contexts, tags, IDs and the flush command)
+sit at the control region's own x range.
+
+Clock tree
+----------
+
+The ``core_clk`` tree starts at the west pin and runs a trunk along the
+strip's centre line, with its buffers in the channels, and branches north
+and south into the bands. Macro clock pins hang on the register tree, not on
+a tree of their own. The target is to keep every port register in the bands
+within 55 ps (5% of the period) of the mean arrival of all ``core_clk``
+registers, at every corner, which sign-off's port skew check measures. The
+``reg_clk`` tree is local to the west end. Flops and clock buffers use RVT.
+
+Cell and area budget
+--------------------
+
+The macros cover 16 x 16.72 x 84 = 22,472 um2 (data) and 4 x 16.72 x 42 =
+2,809 um2 (tags), 25,281 um2 in all. The cell budget counts every cell that
+sign-off's utilization counts. The item figures are estimates at a tracker
+depth of 32 and are replaced by the first synthesis and placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Item
+     - Basis
+     - um2
+   * - Combinational logic
+     - about 42,500 cells at about 0.075 um2
+     - 3,190
+   * - Flops, all scan
+     - about 12,500 ``SDFHx1`` at 0.3645 um2
+     - 4,560
+   * - Clock tree and clock gates
+     -
+     - 150
+   * - Timing repair and port hold buffers
+     - about 10% of the logic
+     - 790
+   * - Macro hold buffers (estimate)
+     - 2,432 used macro inputs x 5 ``HB1xp67`` at 0.058 um2
+     - 710
+   * - Taps
+     - about 12,000 at 0.029 um2 (25 um spacing, 514 rows)
+     - 350
+   * - Spare cells
+     - 2% of cell area
+     - 200
+   * - Sum
+     -
+     - 9,950
+   * - Budget
+     - sum plus about 3%
+     - 10,250
+
+The macro hold buffers follow from the macros' 50 ps hold plus the 8 ps hold
+uncertainty against a fast-corner clock-to-output of about 20 ps, which
+leaves about 40 ps to be made up on each of the 2,432 inputs that are used
+(16 x 138 data inputs and 4 x 56 tag inputs). They rest on the typical-only
+macro view and are an estimate.
+
+At 46% utilization the core is (25,281 + 10,250) / 0.46 = 77,240 um2. A 4:1
+outline of that area is 556 x 139 um (77,284 um2, 45.97% at the budget). The
+outline is fixed at RTL freeze from the synthesized netlist.
+
+Timing budgets
+==============
+
+Compare cycle
+-------------
+
+The compare cycle is the one that decides a lookup. It carries the tag
+macro's read, the 46-bit tag word compare of four ways, the hit way, the
+merge or allocate decision with any same-cycle poison, and the write enables
+of the tracker, valid bits and PLRU. The next lookup of the same line must see
+an allocation made here, so the decision cannot be pipelined further.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - ps
+     - Left (ps)
+   * - Period
+     - 1110
+     - 1110
+   * - Setup uncertainty
+     - 33
+     - 1077
+   * - Scan flop setup at SS (``SDFHx1``, 26 to 41 ps at 40 to 80 ps slews)
+     - 40
+     - 1037
+   * - 5% derate on the clock branches that launch and capture do not share
+     - about 7
+     - about 1030
+   * - Tag macro clock-to-output, 218 ps with 10% derate (estimate)
+     - 240
+     - about 790
+
+About 790 ps remain for the compare logic and its wires at their derated
+delay, which is about 750 ps before the 5% derate. We expect the whole path to
+take about 800 ps including the macro's 240 ps, so it keeps about 230 ps of
+slack (estimate). The tracker match starts from the tag-stage register and
+runs beside the macro read, so it has the whole cycle. Other macro paths are
+shorter. The way mux into the response register and the merge both start
+from a data macro's 240 ps read (estimate), and the macro inputs have
+1110 - 33 - 50 = 1027 ps from their registers in the channel (estimate).
+
+Ports
+-----
+
+Port budgets count from the mean clock arrival at the registers. A port
+register may arrive up to 55 ps away from that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Ports
+     - Budget outside
+     - Left inside
+   * - Lookup, write-through, ``rsp_ready`` (inputs)
+     - 390 ps
+     - 1110 - 390 - 33 - 40 - 55 = 592 ps
+   * - Fill data, flush, ``fr_ready``, ``hw_ready`` (inputs)
+     - 450 ps
+     - 1110 - 450 - 33 - 40 - 55 = 532 ps
+   * - Every core output
+     - 500 ps
+     - 1110 - 500 - 33 - 55 = 522 ps for clock-to-output and route
+   * - Register port
+     - 40% of 10 ns
+     - about 5.9 ns in and out
+
+Every output comes straight from a flop, so an output path is a clock-to-output
+(about 100 ps at SS) and a route. The longest input path is ``rsp_ready`` into
+the response credit and slot grant, which must settle in its 592 ps because
+the popped entry counts at the same edge. The data inputs enter registers in
+the band directly behind their pins. With a minimum input and output delay of
+0, ports whose register lies close to the pin need hold buffers, which the
+repair item of the cell budget covers.
+
+Vt mix
+------
+
+Synthesis maps to RVT. Repair may move cells on critical paths to LVT and
+SLVT, mainly in the compare cycle's cone, and SLVT stays at or below 35% of
+cells. Flops and clock buffers stay RVT. The final count is recorded with the
+run that measures it.
+
+Power grid and IR drop
+======================
+
+The static drop must stay within 3% of the supply on each rail, 21 mV at the
+0.7 V typical corner where the drop is analysed. The specification takes
+4 mW for each data macro and 2 mW for each tag macro, 72 mW in all. The logic
+adds about 15 mW by estimate, until the workload's power run gives the figure
+(planned). The block draws about 87 mW / 0.7 V = 124 mA per rail.
+
+The macros dominate. A slice's 16 mW over its macro row (107 x 84 um) is
+about 1.8 W/mm2, so we size the grid from the macros' current first. The grid
+is built as follows:
+
+* M1 and M2 rails along the cell rows.
+* M5 and M6 straps at 5.4 um pitch over the whole core, the M5 straps also
+  picking up the macros' M4 supply pins.
+* Sparse M7 straps, which leave room for the vertical buses.
+* A top mesh on M8 and M9 that meets the chip's bumps.
+
+The bumps of each rail sit over the block at a 50 um pitch in both directions,
+with the two rails offset by 25 um along the strip, which is about 11 x 3
+sites a rail and about 4 mA a site. The IR analysis feeds each rail at its
+bump sites, spread over each bump's 16 um footprint on M9, and not along every
+strap. Fed at one point a bump, the drop at this density scales to about 3.1
+to 3.4% by estimate, and the 16 um footprint brings it to about 1.7%, which is
+the planned figure. The integration notes state this bump plan, because the
+figure holds only with it.
+
+Spare cells
+===========
+
+Spare cells are NAND, NOR, inverter, AOI, mux, buffer and scan flop cells in
+clusters of about 1 um2. They are clocked, scan-stitched and tied off. They
+are placed as follows:
+
+* Along both macro edges of every channel at a 12 um pitch, seven clusters
+  an edge.
+* On a 28 um grid elsewhere, in the bands (one row at mid-band), the ends
+  and the control region.
+
+The worst point over the macros is the middle of an abutted pair of backs,
+16.72 um from each pair's pin edge. With a cluster within 2 um of the macro
+edge and at most 6 um away along it, that point is
+sqrt(18.72^2 + 6^2) = 19.7 um from a cluster. In the bands a 28 um grid
+leaves every point within sqrt(14^2 + 14^2) = 19.8 um. Every core point,
+over the macros included, is therefore within 20 um of a spare. The nine
+channels (eight in the slices, one between the tag macros) hold 126 clusters
+and the grid about 52 more, about 180 clusters and about 200 um2, which is
+2% of the cell budget.
+
+Revision A1
+===========
+
+Revision A1 adds two changes by a metal-only edit of the routed A0 database,
+each with at most 30 spare gates. No instance is added, moved, resized or
+removed, and an XOR of A1's and A0's non-routing layers must be empty. Each
+change is a script on the A0 database, is proved equivalent to the changed
+RTL, and signs off at A0's targets.
+
+* The allocation reserve. When fewer than four tracker entries are free, only
+  traffic class 3 may allocate, and other misses take the non-allocating
+  read. It awaits the customer's approval of its QoS classes.
+* A sticky flag, set when a poisoned fill is discarded, in the reserved bit of
+  the status register.
+
+A0 already carries what these changes need:
+
+* A free-entry count register, read in the status register, so the reserve
+  needs only a compare on its upper bits.
+* An allocate permit register of its own (tracker not full, from the
+  next-state count), whose output enters the merge or allocate decision. A1
+  gates that one net with the registered class and count bits, away from the
+  compare path.
+* The traffic class carried to the allocate decision and on to ``fr_tc``.
+* The poisoned-discard counter, whose increment is the flag's set event.
+* A reserved status bit that reads 0, in a bit position that other registers
+  use, so its read path exists.
+
+The control region holds the tracker and the register file, and the grid puts
+several spare clusters within 20 um of both, enough for 30 gates.
+
+Protocol models
+===============
+
+The ordering rules of the lookup pipeline, the tracker and the invalidation
+engine are model-checked in Murphi before their RTL is written (``make
+model``). One model covers the messages at the ports, and one the pipeline
+cycle by cycle with its flop tables and only the stalls and bypasses stated
+here. Both run at the smallest size at which requests collide, and check
+ownership, data, order and deadlock. Their results, what their writer had to
+decide, and what each model leaves out will be entered here when they have
+run (planned).

@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+"""Keep or clear the flow's saved stages by the content of their inputs, not by file dates."""
+
+import hashlib
+import os
+import sys
+import time
+from pathlib import Path
+
+# Stage inputs: each stage also depends on every earlier one.
+STAGES = [
+    ("1", "synth", ["rtl/*.sv", "flow/config.mk", "flow/yosys/*", "constraints/*.sdc"]),
+    ("2", "floorplan", ["flow/floorplan*.tcl", "flow/macro*.tcl", "flow/pin*.tcl", "flow/pdn*.tcl", "flow/scan_swap.tcl", "flow/tap*.tcl"]),
+    ("3", "place", ["flow/place*.tcl", "flow/spares.tcl", "flow/scan_stitch.tcl"]),
+    ("4", "cts", ["flow/cts*.tcl"]),
+    ("5", "route", ["flow/route*.tcl", "flow/grt*.tcl", "flow/antenna*.tcl"]),
+    ("6", "final", ["flow/final*.tcl", "flow/*"]),
+]
+
+
+def digest(files, previous):
+    hashed = hashlib.sha256(previous.encode())
+    for path in files:
+        hashed.update(str(path).encode())
+        hashed.update(path.read_bytes())
+    return hashed.hexdigest()
+
+
+def stage_files(root):
+    claimed, listed = set(), []
+    for _, _, patterns in STAGES:
+        found = sorted({path for pattern in patterns for path in root.glob(pattern) if path.is_file()} - claimed)
+        claimed |= set(found)
+        listed.append(found)
+    return listed
+
+
+def main():
+    action, work = sys.argv[1], Path(sys.argv[2])
+    root = Path.cwd()
+    stamps = work / "stamps"
+    stamps.mkdir(parents=True, exist_ok=True)
+    folders = [work / kind / "asap7" / "rmac" / "base" for kind in ("results", "logs", "reports", "objects")]
+    previous = ""
+    expected = {}
+    for (number, name, _), files in zip(STAGES, stage_files(root)):
+        previous = digest(files, previous)
+        expected[name] = (number, previous)
+
+    if action == "record":
+        number, value = expected[sys.argv[3]]
+        (stamps / f"{sys.argv[3]}.sha").write_text(value + "\n")
+        return
+
+    # Keep the stages whose inputs are unchanged, in order, and clear the rest
+    inputs = [path for files in stage_files(root) for path in files]
+    moment = max([path.stat().st_mtime for path in inputs] + [time.time() - 60])
+    stale = False
+    for number, name, _ in STAGES:
+        stamp = stamps / f"{name}.sha"
+        saved = stamp.read_text().strip() if stamp.exists() else None
+        stale = stale or saved != expected[name][1]
+        outputs = [path for folder in folders if folder.is_dir() for path in sorted(folder.glob(f"{number}_*"))]
+        if stale:
+            stamp.unlink(missing_ok=True)
+            for path in outputs:
+                path.unlink()
+            print(f"stage {name}: inputs changed or never built, cleared {len(outputs)} files")
+            continue
+        for path in outputs:
+            moment += 0.001
+            os.utime(path, (moment, moment))
+        print(f"stage {name}: inputs unchanged, kept")
+
+
+if __name__ == "__main__":
+    main()
