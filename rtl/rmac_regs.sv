@@ -90,8 +90,10 @@ module rmac_regs #(
       request_capture <= reg_req;
   end
 
+  // Accept only while reg_req is still high, so the held access is one that the
+  // master drove even if a reset made it drop the request a cycle after capture.
   // A new request waits until the acknowledge of any abandoned one has dropped.
-  assign accept = request_capture & ~request & ~reg_ack & ~ack_seen;
+  assign accept = reg_req & request_capture & ~request & ~reg_ack & ~ack_seen;
 
   // Request level
   always_ff @(posedge reg_clk) begin

@@ -1,0 +1,121 @@
+import os
+import re
+import sys
+
+import numpy
+import odb
+
+if len(sys.argv) != 2:
+    print("usage: openroad -python scripts/check_spares.py DATABASE")
+    sys.stdout.flush()
+    os._exit(2)
+
+if not os.path.isfile(sys.argv[1]):
+    print(f"FAIL {sys.argv[1]} not found")
+    sys.stdout.flush()
+    os._exit(1)
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+failures = 0
+
+
+def report(passed, text):
+    global failures
+    if not passed:
+        failures += 1
+    print(("PASS " if passed else "FAIL ") + text)
+
+
+# SPARE CELLS
+spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+clusters = {}
+for inst in spares:
+    clusters.setdefault(inst.getName().split("_")[1], []).append(inst)
+centres = numpy.array([[(inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 / dbu,
+                        (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / dbu] for inst in spares])
+report(len(spares) > 0, f"spare cells: {len(spares)} in {len(clusters)} clusters")
+if not spares:
+    sys.stdout.flush()
+    os._exit(1)
+
+# COVERAGE
+# Every point of the core on a 1 um grid, macros included, against the nearest spare cell.
+core = block.getCoreArea()
+xs = numpy.arange(core.xMin() / dbu, core.xMax() / dbu + 0.001, 1.0)
+ys = numpy.arange(core.yMin() / dbu, core.yMax() / dbu + 0.001, 1.0)
+grid_x, grid_y = numpy.meshgrid(xs, ys)
+points = numpy.column_stack([grid_x.ravel(), grid_y.ravel()])
+nearest = numpy.empty(len(points))
+for start in range(0, len(points), 4096):
+    chunk = points[start:start + 4096]
+    distance = numpy.hypot(chunk[:, None, 0] - centres[None, :, 0], chunk[:, None, 1] - centres[None, :, 1])
+    nearest[start:start + 4096] = distance.min(axis=1)
+worst = int(nearest.argmax())
+beyond = int((nearest > 20.0).sum())
+report(nearest[worst] <= 20.0,
+       f"coverage: worst point ({points[worst][0]:.0f}, {points[worst][1]:.0f}) is {nearest[worst]:.2f} um "
+       f"from a spare, {beyond} of {len(points)} points beyond 20 um")
+
+# AREA
+cell_area = 0.0
+spare_area = 0.0
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or master.getName().startswith("FILLER"):
+        continue
+    area = master.getWidth() * master.getHeight() / dbu / dbu
+    cell_area += area
+    if inst.getName().startswith("spare_"):
+        spare_area += area
+share = 100.0 * spare_area / cell_area
+report(share >= 2.0, f"spare area {spare_area:.1f} um2 is {share:.2f}% of {cell_area:.0f} um2 of cells (2% wanted)")
+
+# TIES, CLOCK AND SCAN
+# Gate inputs and flop data come from tie cells, flops from the core_clk tree and the chain.
+buffer_pattern = re.compile(r"(BUF|INV|HB|CKINV)")
+
+
+def driver_of(net, through_buffers):
+    for _ in range(64):
+        if net is None:
+            return None
+        if any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            return next(bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT").getName()
+        iterm = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if iterm is None:
+            return None
+        inst = iterm.getInst()
+        master_name = inst.getMaster().getName()
+        if through_buffers and master_name.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif through_buffers and buffer_pattern.match(master_name):
+            net = next(term for term in inst.getITerms() if term.isInputSignal()).getNet()
+        else:
+            return master_name
+    return None
+
+
+loose = []
+for inst in spares:
+    for iterm in inst.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        pin = iterm.getMTerm().getName()
+        driver = driver_of(iterm.getNet(), pin == "CLK")
+        if pin == "CLK":
+            good = driver == "core_clk"
+        elif pin == "SE":
+            good = driver is not None
+        elif pin == "SI":
+            good = driver is not None and not driver.startswith("TIE")
+        else:
+            good = driver is not None and driver.startswith("TIE")
+        if not good:
+            loose.append(f"{inst.getName()}/{pin} {driver}")
+report(not loose, f"spare connections: {len(loose)} inputs not tied, clocked or stitched {loose[:4]}")
+
+# openroad -python turns sys.exit into status 1 whatever its argument, so leave by os._exit.
+sys.stdout.flush()
+os._exit(1 if failures else 0)
