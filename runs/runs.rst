@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is setup at SS
+(WNS and TNS in ps), hold at FF, overflow from global routing, area in um2
+of standard cells. A dash marks a figure the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - flow-rmac place 1
+     - 6aef4dc
+     - detailed placement
+     - -126.8
+     - -112,244
+     - -5.7 (ideal clocks)
+     - 0 (estimate at placement)
+     - -
+     - 9,090 (synthesis)
+     - trial_place_1.rst
