@@ -1,9 +1,10 @@
 First placement on the planned floorplan
 ========================================
 
-RTL of commit 6aef4dc (with register-port edits that landed in 5e50404) at ``TRACKER_DEPTH`` = 24, flow of commit following it
-(constraints, floorplan, macro and pin placement, power grid), run through
-detailed placement at 8 threads. No scan swap, spares or ``repair_timing`` yet.
+RTL of commit 6aef4dc (with register-port edits that landed in 5e50404) at
+``TRACKER_DEPTH`` = 24 and the flow of commit 6910d98 (constraints, floorplan,
+macro and pin placement, power grid), run through detailed placement at 8
+threads. No scan swap, spares or ``repair_timing`` yet.
 Timing is at SS with ideal clocks, 5% derates and 33 ps setup uncertainty.
 
 .. code-block:: text
