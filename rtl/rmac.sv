@@ -296,6 +296,7 @@ module rmac #(
   ) u_tracker (
     .clk                   (core_clk),
     .rst                   (core_rst),
+    .early_rst             (core_early_rst),
     .t_flush               (t_flush),
     .t_range               (t_range),
     .t_line                (t_line),

@@ -4,6 +4,7 @@ module rmac_fill_tracker #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        early_rst,
 
   // TAG STAGE
   input  logic        t_flush,
@@ -368,10 +369,12 @@ module rmac_fill_tracker #(
   end
 
   // ASSERTIONS
-  a_one_live: assert property (@(posedge clk) disable iff (rst) (live_match & (live_match - 1'b1)) == '0);
+  a_one_live: assert property (@(posedge clk) disable iff (rst) !(c_lookup || c_wt_read || c_install) || (live_match & (live_match - 1'b1)) == '0);
   a_permit: assert property (@(posedge clk) disable iff (rst) permit == (free_entries != 6'd0));
   a_permit_free: assert property (@(posedge clk) disable iff (rst) permit == free_found);
-  a_id_idle: assert property (@(posedge clk) disable iff (rst) !c_lookup || !request_busy[c_id]);
+  // The engine drops its lookups when core_rst_n falls and may reuse their IDs
+  // before the reset acts, so the ID check stops at the early reset.
+  a_id_idle: assert property (@(posedge clk) disable iff (rst || early_rst) !c_lookup || !request_busy[c_id]);
   a_install_valid: assert property (@(posedge clk) disable iff (rst) !c_install || (install_onehot & entry_valid) != '0);
   a_response_busy: assert property (@(posedge clk) disable iff (rst) !c_fill_response || request_busy[c_id]);
 

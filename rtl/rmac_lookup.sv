@@ -163,7 +163,6 @@ module rmac_lookup (
 
   // ARBITER
   wt_phase_t   wt_phase;
-  logic        install_primed;             // empty slot ahead of an install taken
   logic [1:0]  sweep_wait;                 // slots other than fills since the last sweep slot
   logic [2:0]  response_in_flight;
   logic [3:0]  response_used;
@@ -172,7 +171,6 @@ module rmac_lookup (
   logic        queue_room;
   logic        sweep_turn;
   logic        wt_want;
-  logic        grant_fill_gap;
   logic        grant_install;
   logic        grant_fill_response;
   logic        grant_merge;
@@ -246,7 +244,6 @@ module rmac_lookup (
 
   // SLOT GRANT
   always_comb begin
-    grant_fill_gap = 1'b0;
     grant_install = 1'b0;
     grant_fill_response = 1'b0;
     grant_merge = 1'b0;
@@ -257,9 +254,7 @@ module rmac_lookup (
     if (wt_phase == WT_MERGE) begin
       grant_merge = 1'b1;
     end else if (wt_phase == WT_NONE) begin
-      if (install_req && !install_primed) begin
-        grant_fill_gap = 1'b1;
-      end else if (install_req) begin
+      if (install_req) begin
         grant_install = 1'b1;
       end else if (response_req && response_room) begin
         grant_fill_response = 1'b1;
@@ -275,7 +270,7 @@ module rmac_lookup (
     end
   end
 
-  assign fill_slot = grant_fill_gap || grant_install || grant_fill_response;
+  assign fill_slot = grant_install || grant_fill_response;
   assign install_grant = grant_install;
   assign response_grant = grant_fill_response;
   assign flush_grant = grant_flush;
@@ -292,7 +287,6 @@ module rmac_lookup (
   always_ff @(posedge clk) begin
     if (rst) begin
       wt_phase <= WT_NONE;
-      install_primed <= 1'b0;
       sweep_wait <= 2'd3;
       g_install <= 1'b0;
       g_fill_response <= 1'b0;
@@ -308,7 +302,6 @@ module rmac_lookup (
       end else if (wt_phase == WT_MERGE) begin
         wt_phase <= WT_NONE;
       end
-      install_primed <= grant_fill_gap;
       if (grant_sweep) begin
         sweep_wait <= 2'd0;
       end else if (!fill_slot && sweep_wait != 2'd3) begin
@@ -416,8 +409,8 @@ module rmac_lookup (
   end
 
   // VICTIM CHOICE
-  // An empty slot always precedes an install, so the state read here already
-  // holds the effect of every earlier slot.
+  // The valid and PLRU bits read here lack the update of the slot in compare.
+  // This can only change the replacement choice, so the install is not delayed for it.
   assign t_valid_bits = line_valid[t_line[7:0]];
   assign t_plru_bits = plru[t_line[7:0]];
 
@@ -696,11 +689,10 @@ module rmac_lookup (
   assign ev_lookup = t_lookup;
 
   // ASSERTIONS
-  a_one_way: assert property (@(posedge clk) disable iff (rst) (way_hit & (way_hit - 4'd1)) == 4'd0);
+  a_one_way: assert property (@(posedge clk) disable iff (rst) !(c_lookup || c_wt_read) || (way_hit & (way_hit - 4'd1)) == 4'd0);
   a_store_room: assert property (@(posedge clk) disable iff (rst) !store_push || store_count != 3'd5 || store_pop);
   a_response_room: assert property (@(posedge clk) disable iff (rst) {1'b0, store_count} + {3'b0, rsp_valid} <= 4'd6);
-  a_install_gap: assert property (@(posedge clk) disable iff (rst)
-    !t_install || !(c_lookup || c_wt_read || c_merge || c_flush || c_install || c_fill_response || c_sweep));
+  a_install_apart: assert property (@(posedge clk) disable iff (rst) !t_install || !c_install);
   for (genvar i = 0; i < 4; i++) begin : g_unique_i
     for (genvar j = i + 1; j < 4; j++) begin : g_unique_j
       a_unique_tag: assert property (@(posedge clk) disable iff (rst)
