@@ -398,9 +398,12 @@ the bounds given below.
   non-allocating read's data gets one response slot.
 * A pending sweep takes one slot in every four, counted over slots that are
   not fill install or fill response. That slot goes to the sweep ahead of
-  flushes, write-through reads and lookups, and if it falls on a write-through's
-  empty or merge write slot the sweep takes the next slot that is not a fill
-  install or fill response instead. The sweep takes no other slot.
+  flushes, write-through reads and lookups. While a sweep is pending, a
+  write-through read is granted only while no slot other than a fill install
+  or fill response has followed the last sweep slot. The sweep's turn
+  therefore falls on a write-through's empty or merge write slot only when the
+  sweep starts there, and the sweep then takes the next slot that is not a
+  fill install or fill response. The sweep takes no other slot.
 * A lookup or fill response slot is granted only while the response queue (6
   lines) has room for it and for every response slot in flight. A lookup or
   write-through read slot is granted only while the host queue (8 entries) has
@@ -731,7 +734,9 @@ tracker, request table, epoch table, queues and counters are cleared, and
 ``rsp_valid``, ``fr_valid`` and ``hw_valid`` are low. The host
 and the RMA engine drop their requests in flight with the same reset, so no
 fill data or response from before it is expected after it. Fill data that
-arrives anyway is stray.
+arrives anyway is stray. The engine may reuse the IDs of its dropped lookups
+from the first edge after ``core_rst_n`` falls. A lookup accepted before the
+ready outputs fall is dropped as well.
 
 After ``core_rst_n`` rises, the ready outputs rise at the third or fourth
 ``core_clk`` edge, and a transfer offered in the first cycle in which they are
