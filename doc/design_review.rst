@@ -7,17 +7,29 @@ cache of 64-byte host lines with a fill tracker, an invalidation engine and a
 write-through merge path, in ASAP7 at 900 MHz. Its plan was checked before
 design work by working concrete cases through it and recomputing its budgets.
 
+Findings
+========
+
 The table below keeps every fault found that way, DR-1 to DR-16 on the first
 plan and SR-1 and SR-2 on the revised one. Each row gives the failing case,
 its severity, the fix now in the plan and the interface specification, and
-the test, model or run that covers it. Bench runs are named by their test,
-layout and timing items by their run record and the script or sign-off check
-that measures them. The status column says whether that coverage has run and
-passed ("covered") or is still to come ("planned").
+the test, model or run that covers it.
+
+* Bench runs are named by their test (``+test=`` name), each run with
+  ``+seed=1``. All eleven pass on the present RTL, and so do seeds 2 to 6,
+  with the RTL's assertions on.
+* ``make model`` runs the two protocol models, and both pass.
+* Layout and timing items name the script or sign-off check that measures
+  them. No routed layout and no full sign-off run exist yet, so the status
+  says what has run.
+
+The status is "covered" where the named test or run exists and passes now,
+"planned" where it still has to run, and "open" where a run has shown the fix
+to be short.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 28 8 28 20 10
+   :widths: 6 26 8 26 22 12
 
    * - ID
      - Failing case
@@ -33,9 +45,10 @@ passed ("covered") or is still to come ("planned").
      - Slots are granted one edge ahead, and other sources take a slot by
        holding ``lk_ready`` low. An accepted lookup always enters the tag
        stage next, and the others wait in their own input registers.
-     - ``bench test=latency_mix``, ``bench test=workload`` (goal
-       ``bench_hit_latency_cycles``)
-     - planned
+     - ``hits`` (every hit timed at 5 cycles amid fills with many waiters,
+       write-throughs, flushes and sweeps), ``workload`` (figure
+       ``hit_latency_cycles``)
+     - covered
    * - DR-2
      - With ``rsp_ready`` low for one cycle, the next hit's response
        overwrites the single response register, and the macro output is
@@ -43,16 +56,18 @@ passed ("covered") or is still to come ("planned").
      - serious
      - A 6-line response queue in each slice. Response slots are granted only
        against free entries, counting those in flight.
-     - ``bench test=backpressure``
-     - planned
+     - ``backpressure`` (random and long ``rsp_ready`` stalls, 64 IDs behind
+       one stall), ``random``, assertion ``a_response_room``
+     - covered
    * - DR-3
      - During a long range sweep, two misses to one line in an already swept
        set allocate and install it twice, leaving two valid copies.
      - serious
      - A fill whose line lies inside the active range is not installed and
        answers its waiters like a poisoned fill.
-     - ``make model`` (pipeline model), ``bench test=range_flush``
-     - planned
+     - ``make model`` (pipeline model), ``slots`` (range sweep with fills
+       returning during it), assertion ``a_unique_tag``
+     - covered
    * - DR-4
      - A fill install next to a flush installs data from before the flush
        under the new epoch, and a lookup just ahead of an install misses the
@@ -62,16 +77,19 @@ passed ("covered") or is still to come ("planned").
        writes the epoch saved at allocation and sets the valid bit in its
        compare cycle only if the entry is unpoisoned and outside every active
        range. The entry takes waiters until then.
-     - ``make model`` (pipeline model), ``bench test=slot_pairs``
-     - planned
+     - ``make model`` (pipeline model), ``slots`` (context flush, range
+       flush, write-through and lookup with fill data returned from 3 edges
+       before to 6 edges after them)
+     - covered
    * - DR-5
      - With ``fr_ready`` low, a host write from a later write-through leaves
        before an earlier fill request, and the fill returns data that
        includes a write ordered after its lookup.
      - serious
      - Fill requests and host writes leave through one queue in slot order.
-     - ``bench test=host_order``
-     - planned
+     - ``order`` (fill request held by ``fr_ready``, then a write-through of
+       its line)
+     - covered
    * - DR-6
      - A ready flop still high at the first edge of a reset lets a lookup or
        write-through in, and the reset then loses it.
@@ -79,8 +97,10 @@ passed ("covered") or is still to come ("planned").
      - The ready flops and the register request capture clear one
        synchronizer stage before the rest of their domain. The minimum reset
        length includes that stage.
-     - ``bench test=resets``
-     - planned
+     - ``core_reset`` (core reset started in each cycle of a transfer
+       window), ``reg_reset`` (register reset in each cycle of an access,
+       both resets in mid-traffic)
+     - covered
    * - DR-7
      - Fill data requested before a core reset returns with the tag of an
        entry that was reallocated after it, and is installed as the wrong
@@ -89,8 +109,9 @@ passed ("covered") or is still to come ("planned").
      - ``core_rst_n`` is a link reset, so the host and engine drop their
        requests with it. Fill data naming a free entry or idle request is
        discarded and counted.
-     - ``bench test=resets``
-     - planned
+     - ``core_reset`` (fill data from before the reset returned after it),
+       ``register`` (stray fill data)
+     - covered
    * - DR-8
      - A stream of write-throughs with no lookups starves the sweep, so a
        range flush never ends and context flushes hang at the wrap guard.
@@ -98,8 +119,10 @@ passed ("covered") or is still to come ("planned").
      - A pending sweep takes one slot in four against every kind below fill
        install and fill response. The interface specification gives the
        worst-case flush wait.
-     - ``bench test=flush_bound``
-     - planned
+     - ``flush`` (write-through stream during range flushes, 16 context
+       flushes under full hit load), flush wait bound checked in every run,
+       assertion ``a_bump_guard``
+     - covered
    * - DR-9
      - Over two macros back to back, the middle of the pair lies 18.7 um
        across from the channel rows, so a cluster 14 um away along the edge
@@ -107,9 +130,8 @@ passed ("covered") or is still to come ("planned").
      - serious
      - Pair backs abut, across slices too. Clusters sit along both macro
        edges of every channel at 12 um pitch, and on a 28 um grid elsewhere.
-     - runs/spares.rst, ``scripts/check_spares.py`` on the placed and final
-       layout
-     - planned
+     - ``scripts/check_spares.py`` on the placed and final layout
+     - planned: script exists, not yet run, no placement with spares yet
    * - DR-10
      - Fed at one point a bump at a 50 um pitch, the slices' macro power
        density gives an estimated 3.1 to 3.4% static drop.
@@ -117,8 +139,8 @@ passed ("covered") or is still to come ("planned").
      - Bumps at 50 um per rail, an M8 and M9 mesh, and feeds over each bump's
        16 um footprint on M9 (about 1.7% by estimate). The grid is sized from
        the macros' current first.
-     - runs/ir.rst, sign-off check ``ir``
-     - planned
+     - sign-off check ``ir``
+     - planned: needs the routed layout
    * - DR-11
      - Synthesis folds "tracker not full" into the match logic, leaving only
        the high-fanout allocate enable for A1 to cut, which a spare gate
@@ -126,48 +148,51 @@ passed ("covered") or is still to come ("planned").
      - minor
      - An allocate permit register of its own, whose output enters the merge
        or allocate decision.
-     - runs/a1.rst, A1 ECO script with sign-off checks ``equiv``, ``rtl`` and
-       ``slack`` on A1
-     - planned
+     - Permit register in the RTL with assertions ``a_permit`` and
+       ``a_permit_free`` (every run), then the A1 ECO script with sign-off
+       checks ``equiv``, ``rtl`` and ``slack`` on A1
+     - covered for the register, A1 ECO planned
    * - DR-12
      - A core reset after the register side has seen the acknowledge clears
        the held read data, and the read returns 0.
      - minor
      - The core-side read data hold register has no reset.
-     - ``bench test=resets``
-     - planned
+     - ``register`` (core reset in each cycle of a register read)
+     - covered
    * - DR-13
      - Hold buffers on the 2,432 used macro inputs and about 12,000 taps push
        utilization at the planned core to 47.5%.
      - minor
-     - Cell budget of about 10,250 um2 and a core of about 77,200 um2
-       (556 x 139 um).
-     - runs/floorplan.rst, ``scripts/check_floorplan.py`` at floorplan and on
-       the final layout
-     - planned
+     - Cell budget counts macro hold buffers and taps, and starts from the
+       measured synthesis (9,090 um2 at a tracker depth of 24). The outline
+       is being re-derived for the final cell area.
+     - ``scripts/check_floorplan.py`` at placement and on the final layout
+     - open: budget now 12,300 um2 against the present outline, script not
+       yet run
    * - DR-14
      - A 1.111 ns period rounds to 1.112 ns in simulation, which gives
        57.55 GB/s, below 57.6.
      - minor
      - SDC and testbench at 1110 ps.
-     - ``bench test=workload``, sign-off check ``goals`` (``bench_hit_gbps``)
-     - planned
+     - ``workload`` (figure ``hit_gbps``, 57.66 GB/s)
+     - covered
    * - DR-15
      - The compare-cycle budget misstated the tag word's width and took
        1078 ps as usable time.
      - minor
-     - Budget restated for the 46-bit tag word and about 1030 ps. The path,
-       about 800 ps, still fits.
-     - runs/first_synthesis.rst, placed timing at SS of the first netlist
-     - planned
+     - Budget restated for the 46-bit tag word and about 1030 ps.
+     - Placed timing at SS (run record "First placement on the planned
+       floorplan")
+     - open: first placement of an earlier RTL 127 ps short, present RTL not
+       yet placed
    * - DR-16
      - Port register skew was measured against the port registers' own mean
        arrival.
      - minor
      - Port registers are held within 55 ps of the mean arrival of all
        ``core_clk`` registers, at every corner.
-     - runs/clocks.rst, sign-off check ``clocks``
-     - planned
+     - sign-off check ``clocks``
+     - planned: needs the clock tree
    * - SR-1
      - A lookup accepted the cycle after a write-through of the same line
        takes its tag cycle before the write's read slot and returns the old
@@ -177,13 +202,121 @@ passed ("covered") or is still to come ("planned").
        once that channel's ready has been sampled high again, which happens
        only after its slot. Earlier overlap is free, and the reference model
        follows the rule.
-     - ``bench test=port_order``
-     - planned
+     - ``order`` (lookups of a cached line in every cycle around a
+       write-through), the reference model's port order rule in every run
+     - covered
    * - SR-2
      - With the host holding ``fr_ready`` low, 64 misses enter a pipeline
        that cannot stall, the host queue overflows and a fill request is lost.
      - serious
      - Lookup and write-through read slots are granted only while the 8-entry
        host queue has room for them and for every such slot in flight.
-     - ``bench test=host_order``
-     - planned
+     - ``order`` (64 misses with ``fr_ready`` low, alone and behind a host
+       write held by ``hw_ready``), assertions ``a_queue_room`` and
+       ``a_store_room``
+     - covered
+
+Assertions
+==========
+
+The RTL carries these assertions, and every bench run above passes with them
+on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Assertion
+     - Module
+     - Checks
+   * - ``a_unique_tag``
+     - ``rmac_lookup``
+     - No two valid ways of a set hold equal tag words in the compare cycle
+       of a lookup, write-through read or sweep read
+   * - ``a_one_way``
+     - ``rmac_lookup``
+     - At most one way hits a lookup or write-through read
+   * - ``a_install_apart``
+     - ``rmac_lookup``
+     - Two fill installs are never in neighbouring slots
+   * - ``a_response_room``, ``a_store_room``
+     - ``rmac_lookup``
+     - The response queue never holds more than 6 lines and takes no push
+       when full
+   * - ``a_one_live``
+     - ``rmac_fill_tracker``
+     - At most one unpoisoned tracker entry matches a line
+   * - ``a_permit``, ``a_permit_free``
+     - ``rmac_fill_tracker``
+     - The allocate permit register equals "free count not zero" and the
+       free entry search
+   * - ``a_id_idle``, ``a_response_busy``, ``a_install_valid``
+     - ``rmac_fill_tracker``
+     - A lookup never uses an ID in flight, a fill response names an ID in
+       flight, and an install names a valid entry
+   * - ``a_queue_room``, ``a_store_room``
+     - ``rmac_host_if``
+     - The host queue never holds more than 8 entries and takes no push when
+       full
+   * - ``a_one_write``
+     - ``rmac_host_if``
+     - No host write is pushed while the host write data register is busy
+   * - ``a_bump_guard``
+     - ``rmac_invalidate``
+     - No epoch bump while 15 bumps are counted
+   * - ``a_single_range``, ``a_pass_order``
+     - ``rmac_invalidate``
+     - No range starts while one is active, and a pass ends only while it
+       runs
+
+Model cases in the bench
+========================
+
+Each case below is a sequence on which a protocol model failed with one rule
+broken. The sequences are given in the protocol models notes, section "Cases
+for the testbench". The table names the bench run that plays each sequence.
+A case that no run plays is marked as such, and is not counted as covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Bench run
+   * - ``write_poisons_fill``
+     - ``order`` (a fill request held by ``fr_ready``, a write-through of its
+       line, the old data returned, later lookups checked), ``slots``
+       (write-through next to a held fill)
+   * - ``poisoned_entry_not_joined``
+     - ``slots``, in the check after each slot pair, where a lookup may
+       allocate before the write-through that follows it. No directed case.
+   * - ``fill_request_after_host_write``
+     - Not yet in the bench. ``order`` holds ``hw_ready`` low only behind a
+       write to another line.
+   * - ``all_waiters_answered``
+     - ``tracker`` (64 lookups on 4 lines with fills held), ``slots`` (two
+       lookups on each held fill)
+   * - ``range_fill_twice``
+     - ``slots`` (lookups repeated during a 256-set range sweep, fills
+       returning in 2 to 12 cycles), assertion ``a_unique_tag``
+   * - ``epoch_wrap_held``
+     - Not yet in the bench. ``flush`` reaches the bump guard, but the
+       flushed context holds no cached line and no host store.
+   * - ``context_flush_needs_pass``
+     - ``flush`` (16 context flushes back to back, each wait checked against
+       the worst-case bound)
+   * - ``host_queue_credit``
+     - ``order`` (misses with ``fr_ready`` low, and behind a host write held
+       by ``hw_ready``), assertion ``a_queue_room``
+   * - ``flush_then_install``
+     - ``slots`` (host store and context flush, held fill data returned from
+       3 edges before to 6 edges after the flush)
+   * - ``lookup_joins_installing_entry``
+     - ``slots`` (lookup with held fill data returned from 3 edges before to
+       6 edges after it)
+   * - ``range_install_after_sweep``
+     - Not yet in the bench. ``slots`` writes to the range's lines only after
+       the range has ended.
+   * - ``lookup_after_write_accept``
+     - ``order`` (lookups of a cached line in every cycle around a
+       write-through)

@@ -3,8 +3,10 @@ Heaven-RMAC integration notes
 =============================
 
 Heaven-RMAC (level and module ``rmac``) is the remote memory access read
-cache of the NIC, a hard block of 556 x 139 um in ASAP7 that closes at
-900 MHz at SS. It sits in the slot between the host interface's transaction
+cache of the NIC, a hard block in ASAP7 designed to close at 900 MHz at SS.
+Its present outline is 556 x 139 um, and the outline is being re-derived for
+the final cell area, so the footprint and pin positions below may still
+change. It sits in the slot between the host interface's transaction
 layer to the north and the RMA engine to the south. The ports, registers,
 order rules and resets are specified in the interface specification, and the
 floorplan, budgets and power grid in the plan. These notes collect what the
@@ -183,4 +185,5 @@ Status
 ======
 
 The block is not signed off until one full sign-off run passes at every level.
-For what is met and what is still open, see the README status table.
+For what is met and what is still open, see the Status section of the
+project overview, and for each finding the design review.

@@ -339,6 +339,10 @@ enables. If the line is cached, the enabled bytes are merged into it. A
 write-through never allocates. A write-through that matches a tracker entry
 poisons it, because the host may return data from before the write.
 
+A write-through inside the active range is not a hit and merges into no way,
+even where the line is still valid in a set that the sweep has not reached.
+The sweep clears that line before the range ends.
+
 A write-through takes a read slot, an empty slot and a merge write slot in a
 row. ``wt_ready`` falls at the accepting edge and rises at the edge that ends
 the merge write's data cycle, so the block takes at most one write-through
@@ -349,11 +353,21 @@ Fills
 
 Fill data for tracker entry E is installed in a victim way (an invalid way
 first, lowest index, else the PLRU victim) unless E has been poisoned, the line
-lies inside the active range flush, or ``fd_err`` is 1. In every case each
-lookup waiting on E is answered, one response slot each, in an order that is
-free. ``fd_ready`` stays low until the last of these responses has taken the
-data. The tag word carries the epoch saved when E was allocated, so a context
-flush after the allocation leaves the installed line stale.
+lies inside the active range flush, or ``fd_err`` is 1. The install reads
+the poison bit, the active range and the epoch in the same cycle, its compare
+cycle, so it sees every earlier slot's effect on all three. The tag word
+carries the epoch saved when E was allocated, so a context flush after the
+allocation leaves the installed line stale.
+
+An install that is not made still writes its tag word into the victim way and
+clears that way's valid bit, so the victim line is lost.
+
+The install's compare cycle records the lookups waiting on E, and E takes
+waiters until then. Each of them is answered, one response slot each, in an
+order that is free. The response slots are granted only after that compare
+cycle, and other sources may take slots between the install and the first
+response and between responses. ``fd_ready`` stays low until the last of
+these responses has taken the data.
 
 Flushes and sweeps
 ------------------
@@ -365,21 +379,34 @@ Flushes and sweeps
   ``fl_base`` to ``fl_limit`` inclusive. It poisons the tracker entries of that
   context inside the range and becomes the active range. The sweep then clears
   the covered sets, all 256 when ``fl_limit - fl_base`` is at least 255, else
-  the sets from ``fl_base[13:6]`` to ``fl_limit[13:6]``, wrapping. While the
-  range is active, lookups inside it miss and their fills are not installed.
-  The range stops being active when its last covered set has been swept.
+  the sets from ``fl_base[13:6]`` to ``fl_limit[13:6]``, wrapping. A range
+  that becomes active while a pass is running is swept over all 256 sets,
+  starting at the pass's next set. While the range is active, lookups inside
+  it miss and their fills are not installed. The range stops being active in
+  the compare cycle of the sweep slot of its last set, so only after its own
+  sets have been swept.
 * A range flush with ``fl_limit`` below ``fl_base`` covers no line. It is taken
   and counted like any range flush, and whether it sweeps is free.
 * Only one range is active at a time. A range flush waits in the flush
   register while another range is active.
 * A full sweep pass over 256 sets runs whenever an epoch has been bumped since
-  the start of the last completed pass. Each swept set loses the lines whose
-  epoch differs from their context's current epoch and the lines inside the
-  active range.
+  the start of the last completed pass. A pass starts as soon as the bump
+  count is not zero and no pass is running. At its end the bump count becomes
+  the number of bumps taken since it started.
+* One sweep sequencer with one set pointer serves both the active range and
+  the pass, and each sweep slot counts for both. A range that becomes active
+  with no pass running moves the pointer to its first set, so its sets are
+  swept first when both wait. Neither job restarts or moves the other. Each
+  swept set loses the lines whose epoch differs from their context's current
+  epoch and the lines inside the active range, whichever job it is swept for.
 * A context flush waits in the flush register while 15 bumps have been taken
   since the start of the last completed pass, counting context flushes that
   have been granted but have not reached their compare cycle. An epoch value
   is therefore never reused while lines carrying it remain.
+* A flush's eligibility is checked at its grant. A context flush needs the
+  bump guard above to be clear, and a range flush needs no active range and
+  no other range flush granted and not past its compare cycle. Nothing
+  granted after it can make it ineligible before its compare cycle.
 
 Slot arbitration
 ================
@@ -408,7 +435,9 @@ the bounds given below.
   lines) has room for it and for every response slot in flight. A lookup or
   write-through read slot is granted only while the host queue (8 entries) has
   room for it and for every such slot not yet past its compare cycle, and a
-  write-through read also needs the host write data register to be free.
+  write-through read also needs the host write data register to be free. A
+  lookup slot counts against both credits in the cycle in which ``lk_ready``
+  is high, whether or not a lookup is accepted in it.
 * Fill data whose tag names a free entry or a request that is not waiting on a
   non-allocating read takes no slot.
 
@@ -417,8 +446,8 @@ Worst-case flush wait
 
 The flush wait is counted in ``core_clk`` cycles from the edge that accepts the
 flush to the next edge at which ``fl_ready`` is sampled high. ``fl_ready``
-rises at the edge at which the flush enters the tag stage, so the shortest
-wait is 3 cycles.
+rises at the edge that registers the flush's grant, one edge before the flush
+enters the tag stage, so the shortest wait is 2 cycles.
 
 The longest wait is for a context flush that meets the 15-bump guard just
 after a pass has started, with all 15 bumps taken after that start. The
@@ -428,17 +457,16 @@ the two passes take 2,048 cycles from the first grant edge after acceptance.
 The last sweep grant is therefore at most 2,048 edges after acceptance. Its
 compare cycle ends 3 edges later, the arbiter grants the flush at the next
 edge unless a write-through's empty and merge write slots and one sweep slot
-come first (4 edges at most), the flush enters the tag stage one edge after
-its grant, and ``fl_ready`` is sampled high at the edge after that. The wait
-is at most 2,048 + 3 + 4 + 1 + 1 = 2,057 edges, not counting cycles whose
-slot is a fill install or fill response.
+come first (4 edges at most), ``fl_ready`` rises at the grant edge, and it is
+sampled high at the next edge. The wait is at most 2,048 + 3 + 4 + 1 = 2,056
+edges, not counting cycles whose slot is a fill install or fill response.
 
-The worst-case flush wait is 2,057 ``core_clk`` cycles plus one cycle for
+The worst-case flush wait is 2,056 ``core_clk`` cycles plus one cycle for
 each fill install or fill response slot granted during the wait. A range flush
 that waits for an active range waits for at most one sweep of 256 sets, which
-gives at most 1,024 + 3 + 4 + 1 + 1 = 1,033 cycles by the same count. The testbench counts fill slots as one for
-each fill data transfer accepted in the wait plus one for each response that
-answers a fill.
+gives at most 1,024 + 3 + 4 + 1 = 1,032 cycles by the same count. The
+testbench counts fill slots as one for each fill data transfer accepted in the
+wait plus one for each response that answers a fill.
 
 Order
 =====
@@ -468,6 +496,11 @@ Port order
 The engine has no write acknowledgement. To have a lookup see a write, it
 waits for ``wt_ready`` to return.
 
+A response may carry any write-through accepted before the response is
+taken. It must carry every write-through ordered before its lookup, and every
+host store to the line made before a flush that covers the line and is
+ordered before the lookup.
+
 Host side order
 ---------------
 
@@ -476,9 +509,10 @@ its own channel, so neither passes the other. Fill data may return in any
 order, and responses leave in the order of their response slots.
 
 The host must return, for each fill request, data that includes every host
-write it accepted before that fill request's transfer. The block relies on
-this, together with the queue order, to keep a line that is installed after a
-write-through up to date.
+write it accepted before that fill request's transfer, so the host reads the
+line when it takes the fill request. The block relies on this, together with
+the queue order, to keep a line that is installed after a write-through up to
+date.
 
 Meeting on one line or resource
 -------------------------------

@@ -66,8 +66,10 @@ Units
 The fill tracker is the largest unit and the one whose depth sizes the block.
 ``TRACKER_DEPTH`` may lie between 24 and 48. It is chosen after the first
 synthesis as the depth that brings the logic cell count (buffers and ties
-aside) nearest 50,000. The chosen depth is 32 (set from the first synthesis,
-see runs/).
+aside) nearest 50,000. The flow's synthesis gives 70,660 logic cells at a
+depth of 24, so even the smallest depth lies above the estimate, and we use
+24 (run record "Trial synthesis and tracker depth"). An entry costs about 530
+cells.
 
 Pipeline
 --------
@@ -135,6 +137,16 @@ its data cycle. A sweep is rate-limited to one slot in four, counted over
 slots that are not fill install or fill response, which bounds how long a
 flush can wait. The slot rules and the outcomes of slots that meet on one
 line are given in the interface specification.
+
+The install chooses its victim in its tag cycle, because the tag word is
+written then. It reads the valid and PLRU bits as they stand in its tag
+cycle, with a pending sweep clear and a pending PLRU write bypassed, but
+without the update of the slot that is in its compare cycle. That slot is never another install,
+because every fill has at least one response slot after its install, so only
+the replacement order can differ. From the install's tag cycle to its compare
+cycle the victim way holds the new tag word under its old valid bit. No slot
+compares that set in that cycle, since the slot behind the install reads the
+tag macro only at its end, when the install has set or cleared the valid bit.
 
 Queues and credits
 ------------------
@@ -321,8 +333,9 @@ Cell and area budget
 
 The macros cover 16 x 16.72 x 84 = 22,472 um2 (data) and 4 x 16.72 x 42 =
 2,809 um2 (tags), 25,281 um2 in all. The cell budget counts every cell that
-sign-off's utilization counts. The item figures are estimates at a tracker
-depth of 32 and are replaced by the first synthesis and placement.
+sign-off's utilization counts. The first row is measured in the flow's
+synthesis at a tracker depth of 24. The other rows are estimates until the
+placement with scan, spares and repair measures them.
 
 .. list-table::
    :header-rows: 1
@@ -331,18 +344,18 @@ depth of 32 and are replaced by the first synthesis and placement.
    * - Item
      - Basis
      - um2
-   * - Combinational logic
-     - about 42,500 cells at about 0.075 um2
-     - 3,190
-   * - Flops, all scan
-     - about 12,500 ``SDFHx1`` at 0.3645 um2
-     - 4,560
+   * - Synthesized cells
+     - 78,722 cells, 11,604 of them ``DFFHQNx1`` flops (measured)
+     - 9,090
+   * - Scan flops
+     - 11,604 flops swapped to ``SDFHx1``, 0.073 um2 more each
+     - 850
    * - Clock tree and clock gates
      -
      - 150
    * - Timing repair and port hold buffers
-     - about 10% of the logic
-     - 790
+     - about 10% of the synthesized cells
+     - 910
    * - Macro hold buffers (estimate)
      - 2,432 used macro inputs x 5 ``HB1xp67`` at 0.058 um2
      - 710
@@ -351,13 +364,10 @@ depth of 32 and are replaced by the first synthesis and placement.
      - 350
    * - Spare cells
      - 2% of cell area
-     - 200
+     - 240
    * - Sum
      -
-     - 9,950
-   * - Budget
-     - sum plus about 3%
-     - 10,250
+     - 12,300
 
 The macro hold buffers follow from the macros' 50 ps hold plus the 8 ps hold
 uncertainty against a fast-corner clock-to-output of about 20 ps, which
@@ -365,9 +375,14 @@ leaves about 40 ps to be made up on each of the 2,432 inputs that are used
 (16 x 138 data inputs and 4 x 56 tag inputs). They rest on the typical-only
 macro view and are an estimate.
 
-At 46% utilization the core is (25,281 + 10,250) / 0.46 = 77,240 um2. A 4:1
-outline of that area is 556 x 139 um (77,284 um2, 45.97% at the budget). The
-outline is fixed at RTL freeze from the synthesized netlist.
+The present outline, 556 x 139 um (77,284 um2), was sized from an earlier
+estimate of 10,250 um2 of cells at 46% utilization. With scan flops the
+measured synthesis comes to 9,940 um2, 28% above that estimate's 7,750 um2
+for logic and flops, and the sum above would fill the present outline to (25,281 + 12,300) / 77,284 = 48.6%. The
+first placement already reached 46% before scan, clock tree, repair and the
+macro hold buffers. The outline is being re-derived for the final cell area,
+and the region widths, pin densities and spare counts below follow the
+present outline until then.
 
 Timing budgets
 ==============
@@ -405,9 +420,12 @@ an allocation made here, so the decision cannot be pipelined further.
      - about 790
 
 About 790 ps remain for the compare logic and its wires at their derated
-delay, which is about 750 ps before the 5% derate. We expect the whole path to
-take about 800 ps including the macro's 240 ps, so it keeps about 230 ps of
-slack (estimate). The tracker match starts from the tag-stage register and
+delay, which is about 750 ps before the 5% derate. We expected the whole path
+to take about 800 ps including the macro's 240 ps. The first placement, of an
+earlier RTL, missed the cycle by 127 ps, because the stored context selected
+the epoch table right after the macro read. The RTL now reads the epoch table
+by the lookup's own context in the tag cycle, and the path has not yet been
+placed again. The tracker match starts from the tag-stage register and
 runs beside the macro read, so it has the whole cycle. Other macro paths are
 shorter. The way mux into the response register and the merge both start
 from a data macro's 240 ps read (estimate), and the macro inputs have
@@ -502,8 +520,8 @@ sqrt(18.72^2 + 6^2) = 19.7 um from a cluster. In the bands a 28 um grid
 leaves every point within sqrt(14^2 + 14^2) = 19.8 um. Every core point,
 over the macros included, is therefore within 20 um of a spare. The nine
 channels (eight in the slices, one between the tag macros) hold 126 clusters
-and the grid about 52 more, about 180 clusters and about 200 um2, which is
-2% of the cell budget.
+and the grid about 52 more, about 180 clusters and about 200 um2, within
+the 240 um2 that the cell budget gives spares.
 
 Revision A1
 ===========
@@ -544,6 +562,6 @@ engine are model-checked in Murphi before their RTL is written (``make
 model``). One model covers the messages at the ports, and one the pipeline
 cycle by cycle with its flop tables and only the stalls and bypasses stated
 here. Both run at the smallest size at which requests collide, and check
-ownership, data, order and deadlock. Their results, what their writer had to
-decide, and what each model leaves out will be entered here when they have
-run (planned).
+ownership, data, order and deadlock. Both pass. Their sizes, results and
+limits are given in the protocol models notes, and the rules they settled are
+stated in the interface specification and above.

@@ -124,17 +124,19 @@ model is run in two smaller configurations, which leave out the following.
 * Resets, stray fill data and the register port are not modelled.
 * Livelock is not checked. A cycle of more than one clock edge that never
   drains is not detected.
-* The flush register is released late. The specification raises ``fl_ready``
-  when the flush enters the tag stage, and the model releases it two edges
-  later, at the flush's compare cycle.
-* The sweep turn counts every slot, fill slots included, where the
-  specification skips fill install and fill response slots.
+* The model releases the flush register at the flush's compare cycle, later
+  than the specification's ``fl_ready``, which rises at the grant edge, so
+  the model is coarser there.
+* The model's sweep turn counts every slot, fill slots included, where the
+  specification skips fill install and fill response slots, so the model is
+  coarser there.
 
 Decisions the specification must state
 --------------------------------------
 
-The models needed these points, which the specification leaves open or states
-only in part.
+The models needed these points. The interface specification and the plan
+state them, and where the RTL settles one differently they describe the
+RTL.
 
 * The fill response slots of an entry are granted after the install's compare
   cycle has taken the list of waiting requests. Other sources may take the
