@@ -106,7 +106,10 @@ module rmac #(
   logic [3:0]   c_epoch;
   logic [5:0]   c_id;
   logic [3:0][45:0] tag_words;
-  logic [3:0]   sweep_clear;
+  logic         clear_valid;
+  logic [7:0]   clear_set;
+  logic [3:0]   clear_range;
+  logic [3:0]   clear_ways;
 
   // FILL TRACKER
   logic         install_req;
@@ -157,15 +160,15 @@ module rmac #(
   logic         data_write;
   logic [7:0]   data_set;
   logic         write_from_fill;
-  logic [1:0]   read_way;
-  logic         read_fill;
+  logic [1:0]   data_way;
+  logic         data_fill;
   logic         merge_load;
   logic         hw_load;
   logic         wt_load;
   logic [4:0]   store_load;
   logic         out_load;
-  logic         out_from_store;
-  logic [2:0]   store_read_pointer;
+  logic [2:0]   store_read_pointer_next;
+  logic         store_nonempty_next;
 
   // EVENTS
   logic         ev_lookup;
@@ -222,14 +225,14 @@ module rmac #(
     .data_write         (data_write),
     .data_set           (data_set),
     .write_from_fill    (write_from_fill),
-    .read_way           (read_way),
-    .read_fill          (read_fill),
+    .data_way           (data_way),
+    .data_fill          (data_fill),
     .merge_load         (merge_load),
     .hw_load            (hw_load),
     .store_load         (store_load),
     .out_load           (out_load),
-    .out_from_store     (out_from_store),
-    .store_read_pointer (store_read_pointer),
+    .store_read_pointer_next (store_read_pointer_next),
+    .store_nonempty_next (store_nonempty_next),
     .t_flush            (t_flush),
     .t_range            (t_range),
     .t_line             (t_line),
@@ -255,7 +258,10 @@ module rmac #(
     .c_epoch            (c_epoch),
     .c_id               (c_id),
     .tag_words          (tag_words),
-    .sweep_clear        (sweep_clear),
+    .clear_valid        (clear_valid),
+    .clear_set          (clear_set),
+    .clear_range        (clear_range),
+    .clear_ways         (clear_ways),
     .install_req        (install_req),
     .install_grant      (install_grant),
     .install_line       (install_line),
@@ -378,7 +384,10 @@ module rmac #(
     .c_limit              (c_limit),
     .c_ctx                (c_ctx),
     .tag_words            (tag_words),
-    .sweep_clear          (sweep_clear),
+    .clear_valid          (clear_valid),
+    .clear_set            (clear_set),
+    .clear_range          (clear_range),
+    .clear_ways           (clear_ways),
     .status_sweep_active  (status_sweep_active),
     .status_range_active  (status_range_active),
     .status_flush_waiting (status_flush_waiting),
@@ -477,6 +486,7 @@ module rmac #(
 
   rmac_response_slice u_slice_s0 (
     .clk             (core_clk),
+    .rst             (core_rst),
     .scan_en         (scan_en),
     .fill_load       (fill_load),
     .fd_data         (fd_data[127:0]),
@@ -484,13 +494,13 @@ module rmac #(
     .merged_line     (merged_line_s0),
     .write_line      (write_line_s0),
     .read_data       (read_data_s0),
-    .read_way        (read_way),
-    .read_fill       (read_fill),
+    .data_way        (data_way),
+    .data_fill       (data_fill),
     .read_line       (read_line_s0),
     .store_load      (store_load),
     .out_load        (out_load),
-    .out_from_store  (out_from_store),
-    .read_pointer    (store_read_pointer),
+    .read_pointer_next (store_read_pointer_next),
+    .store_nonempty_next (store_nonempty_next),
     .rsp_data        (rsp_data[127:0])
   );
 
@@ -552,6 +562,7 @@ module rmac #(
 
   rmac_response_slice u_slice_s1 (
     .clk             (core_clk),
+    .rst             (core_rst),
     .scan_en         (scan_en),
     .fill_load       (fill_load),
     .fd_data         (fd_data[255:128]),
@@ -559,13 +570,13 @@ module rmac #(
     .merged_line     (merged_line_s1),
     .write_line      (write_line_s1),
     .read_data       (read_data_s1),
-    .read_way        (read_way),
-    .read_fill       (read_fill),
+    .data_way        (data_way),
+    .data_fill       (data_fill),
     .read_line       (read_line_s1),
     .store_load      (store_load),
     .out_load        (out_load),
-    .out_from_store  (out_from_store),
-    .read_pointer    (store_read_pointer),
+    .read_pointer_next (store_read_pointer_next),
+    .store_nonempty_next (store_nonempty_next),
     .rsp_data        (rsp_data[255:128])
   );
 
@@ -627,6 +638,7 @@ module rmac #(
 
   rmac_response_slice u_slice_s2 (
     .clk             (core_clk),
+    .rst             (core_rst),
     .scan_en         (scan_en),
     .fill_load       (fill_load),
     .fd_data         (fd_data[383:256]),
@@ -634,13 +646,13 @@ module rmac #(
     .merged_line     (merged_line_s2),
     .write_line      (write_line_s2),
     .read_data       (read_data_s2),
-    .read_way        (read_way),
-    .read_fill       (read_fill),
+    .data_way        (data_way),
+    .data_fill       (data_fill),
     .read_line       (read_line_s2),
     .store_load      (store_load),
     .out_load        (out_load),
-    .out_from_store  (out_from_store),
-    .read_pointer    (store_read_pointer),
+    .read_pointer_next (store_read_pointer_next),
+    .store_nonempty_next (store_nonempty_next),
     .rsp_data        (rsp_data[383:256])
   );
 
@@ -702,6 +714,7 @@ module rmac #(
 
   rmac_response_slice u_slice_s3 (
     .clk             (core_clk),
+    .rst             (core_rst),
     .scan_en         (scan_en),
     .fill_load       (fill_load),
     .fd_data         (fd_data[511:384]),
@@ -709,13 +722,13 @@ module rmac #(
     .merged_line     (merged_line_s3),
     .write_line      (write_line_s3),
     .read_data       (read_data_s3),
-    .read_way        (read_way),
-    .read_fill       (read_fill),
+    .data_way        (data_way),
+    .data_fill       (data_fill),
     .read_line       (read_line_s3),
     .store_load      (store_load),
     .out_load        (out_load),
-    .out_from_store  (out_from_store),
-    .read_pointer    (store_read_pointer),
+    .read_pointer_next (store_read_pointer_next),
+    .store_nonempty_next (store_nonempty_next),
     .rsp_data        (rsp_data[511:384])
   );
 

@@ -93,7 +93,8 @@ module rmac_fill_tracker #(
   logic [5:0]       free_index;
   logic             free_found;
   logic             permit;                // allocate permit, from the next-state count
-  logic [5:0]       free_next;
+  logic [5:0]       free_kept;             // next count without an allocation
+  logic [5:0]       free_taken;            // next count with one
   logic             miss;
   logic             merge;
   logic             allocate;
@@ -217,15 +218,20 @@ module rmac_fill_tracker #(
   end
 
   // FREE COUNT AND PERMIT
-  assign free_next = free_entries + {5'b0, c_install} - {5'b0, allocate};
+  // Both outcomes are prepared ahead of the hit, which then only selects one.
+  assign free_kept = free_entries + {5'b0, c_install};
+  assign free_taken = free_kept - 6'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       free_entries <= 6'(DEPTH);
       permit <= 1'b1;
+    end else if (allocate) begin
+      free_entries <= free_taken;
+      permit <= free_taken != 6'd0;
     end else begin
-      free_entries <= free_next;
-      permit <= free_next != 6'd0;
+      free_entries <= free_kept;
+      permit <= free_kept != 6'd0;
     end
   end
 

@@ -43,7 +43,12 @@ module rmac_invalidate (
   input  logic [41:0] c_limit,
   input  logic [7:0]  c_ctx,
   input  logic [3:0][45:0] tag_words,
-  output logic [3:0]  sweep_clear,
+
+  // SWEEP CLEAR STAGE
+  output logic        clear_valid,
+  output logic [7:0]  clear_set,
+  output logic [3:0]  clear_range,         // ways inside the active range, registered
+  output logic [3:0]  clear_ways,
 
   // STATUS
   output logic        status_sweep_active,
@@ -75,6 +80,11 @@ module rmac_invalidate (
   logic [7:0]  next_ctx;
   logic [41:0] next_base;
   logic [41:0] next_limit;
+
+  // SWEEP CLEAR STAGE
+  logic [3:0]  sweep_in_range;
+  logic [3:0][7:0] clear_ctx;
+  logic [3:0][3:0] clear_epoch;
 
   // SWEEP SEQUENCER
   logic [8:0]  range_left;
@@ -149,18 +159,41 @@ module rmac_invalidate (
   assign next_limit = range_flush ? c_limit : range_limit;
   assign t_in_range = next_active && t_ctx == next_ctx && t_line >= next_base && t_line <= next_limit;
 
-  // SWEEP COMPARE
+  // SWEEP RANGE COMPARE
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic [41:0] line;
-    logic [7:0]  ctx;
-    logic        stale;
-    logic        in_range;
 
     assign line = {tag_words[w][33:0], c_line[7:0]};
-    assign ctx = tag_words[w][41:34];
-    assign stale = tag_words[w][45:42] != epoch[ctx];
-    assign in_range = range_active && ctx == range_ctx && line >= range_base && line <= range_limit;
-    assign sweep_clear[w] = c_sweep && (stale || in_range);
+    assign sweep_in_range[w] = range_active && tag_words[w][41:34] == range_ctx && line >= range_base && line <= range_limit;
+  end
+
+  // SWEEP CLEAR STAGE
+  // The stale test reads the epoch table by the stored context, which is too slow
+  // straight after the tag macro, so the sweep clears its set one cycle after its
+  // compare. The lookup pipeline bypasses the pending clear to the next slot.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= c_sweep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_sweep) begin
+      clear_set <= c_line[7:0];
+      clear_range <= sweep_in_range;
+      for (int w = 0; w < 4; w++) begin
+        clear_ctx[w] <= tag_words[w][41:34];
+        clear_epoch[w] <= tag_words[w][45:42];
+      end
+    end
+  end
+
+  // The table read here equals the one of the sweep's compare cycle, because the
+  // slot in compare then was the sweep itself, which bumps nothing.
+  for (genvar w = 0; w < 4; w++) begin : g_clear
+    assign clear_ways[w] = clear_valid && (clear_range[w] || clear_epoch[w] != epoch[clear_ctx[w]]);
   end
 
   // ACTIVE RANGE

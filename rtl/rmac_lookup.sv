@@ -30,14 +30,14 @@ module rmac_lookup (
   output logic        data_write,
   output logic [7:0]  data_set,
   output logic        write_from_fill,
-  output logic [1:0]  read_way,
-  output logic        read_fill,
+  output logic [1:0]  data_way,            // registered again in each slice
+  output logic        data_fill,
   output logic        merge_load,
   output logic        hw_load,
   output logic [4:0]  store_load,
   output logic        out_load,
-  output logic        out_from_store,
-  output logic [2:0]  store_read_pointer,
+  output logic [2:0]  store_read_pointer_next,
+  output logic        store_nonempty_next,
 
   // TAG STAGE
   output logic        t_flush,
@@ -67,7 +67,12 @@ module rmac_lookup (
   output logic [3:0]  c_epoch,
   output logic [5:0]  c_id,
   output logic [3:0][45:0] tag_words,
-  input  logic [3:0]  sweep_clear,
+
+  // SWEEP CLEAR STAGE
+  input  logic        clear_valid,
+  input  logic [7:0]  clear_set,
+  input  logic [3:0]  clear_range,
+  input  logic [3:0]  clear_ways,
 
   // FILL TRACKER
   input  logic        install_req,
@@ -159,6 +164,7 @@ module rmac_lookup (
 
   // RESPOND STAGE
   logic        r_respond;
+  logic        read_fill;
   logic [5:0]  r_id;
 
   // ARBITER
@@ -193,6 +199,14 @@ module rmac_lookup (
   // LINE STATE
   logic [3:0]  line_valid [256];
   logic [2:0]  plru [256];
+  logic        t_clear_pending;
+  logic        c_clear_pending;
+  logic        pending_valid;              // sweep clear waiting to be written
+  logic [7:0]  pending_set;
+  logic [3:0]  pending_ways;
+  logic [3:0]  install_way;
+  logic        t_pending;
+  logic        c_pending;
   logic [3:0]  t_valid_bits;
   logic [2:0]  t_plru_bits;
   logic [1:0]  victim;
@@ -205,6 +219,9 @@ module rmac_lookup (
   logic        plru_touch;
   logic [1:0]  touch_way;
   logic [2:0]  plru_next;
+  logic        plru_write;                 // PLRU update of the slot ahead, written a cycle late
+  logic [7:0]  plru_write_set;
+  logic [2:0]  plru_write_bits;
 
   // TAG MACROS
   logic        tag_enable;
@@ -217,6 +234,9 @@ module rmac_lookup (
   logic        store_err [5];
   logic [2:0]  store_count;
   logic [2:0]  store_write_pointer;
+  logic [2:0]  store_read_pointer;
+  logic [2:0]  store_count_next;
+  logic        out_from_store;
   logic        response_pop;
   logic        out_free;
   logic        store_empty;
@@ -411,8 +431,12 @@ module rmac_lookup (
   // VICTIM CHOICE
   // The valid and PLRU bits read here lack the update of the slot in compare.
   // This can only change the replacement choice, so the install is not delayed for it.
-  assign t_valid_bits = line_valid[t_line[7:0]];
-  assign t_plru_bits = plru[t_line[7:0]];
+  // The sweep clears and PLRU update of earlier slots that are still in flight
+  // are bypassed.
+  assign t_clear_pending = clear_valid && clear_set == t_line[7:0];
+  assign t_pending = pending_valid && pending_set == t_line[7:0];
+  assign t_valid_bits = line_valid[t_line[7:0]] & ~(t_clear_pending ? clear_ways : 4'b0) & ~(t_pending ? pending_ways : 4'b0);
+  assign t_plru_bits = plru_write && plru_write_set == t_line[7:0] ? plru_write_bits : plru[t_line[7:0]];
 
   always_comb begin
     if (!t_valid_bits[0]) begin
@@ -509,8 +533,13 @@ module rmac_lookup (
   end
 
   // TAG COMPARE
-  assign c_valid_bits = line_valid[c_line[7:0]];
-  assign c_plru_bits = plru[c_line[7:0]];
+  // A sweep in the slot ahead clears its set only now. A way that it finds stale
+  // can never match this slot's expected epoch, so only its range result is
+  // bypassed here, and that comes straight from a register.
+  assign c_clear_pending = clear_valid && clear_set == c_line[7:0];
+  assign c_pending = pending_valid && pending_set == c_line[7:0];
+  assign c_valid_bits = line_valid[c_line[7:0]] & ~(c_clear_pending ? clear_range : 4'b0) & ~(c_pending ? pending_ways : 4'b0);
+  assign c_plru_bits = plru_write && plru_write_set == c_line[7:0] ? plru_write_bits : plru[c_line[7:0]];
   assign expected = {c_epoch, c_ctx, c_line[41:8]};
 
   for (genvar w = 0; w < 4; w++) begin : g_way
@@ -536,24 +565,66 @@ module rmac_lookup (
     end
   end
 
+  // The sweep clear arrives too late to fan out to 1024 valid bits, so it waits
+  // one more cycle in a register, which the reads above bypass. A way that the
+  // install in compare now writes is taken out, because the install's own valid
+  // decision wins over the sweep ahead of it.
+  assign install_way = c_install && c_line[7:0] == clear_set ? 4'b0001 << c_victim : 4'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= clear_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_set <= clear_set;
+    pending_ways <= clear_ways & ~install_way;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < 256; s++) begin
         line_valid[s] <= 4'b0;
+      end
+    end else begin
+      for (int s = 0; s < 256; s++) begin
+        if (pending_valid && pending_set == 8'(s)) begin
+          line_valid[s] <= line_valid[s] & ~pending_ways;
+        end
+        if (c_install && c_line[7:0] == 8'(s)) begin
+          line_valid[s][c_victim] <= install_commit;
+        end
+      end
+    end
+  end
+
+  // The hit decides the PLRU update too late for 768 flops, so the update is
+  // registered and written in the next cycle, and both reads above bypass it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plru_write <= 1'b0;
+    end else begin
+      plru_write <= plru_touch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    plru_write_set <= c_line[7:0];
+    plru_write_bits <= plru_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < 256; s++) begin
         plru[s] <= 3'b0;
       end
     end else begin
       for (int s = 0; s < 256; s++) begin
-        if (c_line[7:0] == 8'(s)) begin
-          if (c_install) begin
-            line_valid[s][c_victim] <= install_commit;
-          end
-          if (c_sweep) begin
-            line_valid[s] <= line_valid[s] & ~sweep_clear;
-          end
-          if (plru_touch) begin
-            plru[s] <= plru_next;
-          end
+        if (plru_write && plru_write_set == 8'(s)) begin
+          plru[s] <= plru_write_bits;
         end
       end
     end
@@ -621,8 +692,10 @@ module rmac_lookup (
     end
   end
 
+  assign data_way = d_way;
+  assign data_fill = d_fill;
+
   always_ff @(posedge clk) begin
-    read_way <= d_way;
     r_id <= d_id;
   end
 
@@ -640,6 +713,17 @@ module rmac_lookup (
     assign store_load[i] = store_push && store_write_pointer == 3'(i);
   end
 
+  // The slices keep their own copies of the read pointer and the store state.
+  assign store_count_next = store_count + {2'b0, store_push} - {2'b0, store_pop};
+  assign store_nonempty_next = store_count_next != 3'd0;
+
+  always_comb begin
+    store_read_pointer_next = store_read_pointer;
+    if (store_pop) begin
+      store_read_pointer_next = store_read_pointer == 3'd4 ? 3'd0 : store_read_pointer + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_valid <= 1'b0;
@@ -648,13 +732,11 @@ module rmac_lookup (
       store_read_pointer <= 3'd0;
     end else begin
       rsp_valid <= !out_free || !store_empty || r_respond;
-      store_count <= store_count + {2'b0, store_push} - {2'b0, store_pop};
+      store_count <= store_count_next;
       if (store_push) begin
         store_write_pointer <= store_write_pointer == 3'd4 ? 3'd0 : store_write_pointer + 3'd1;
       end
-      if (store_pop) begin
-        store_read_pointer <= store_read_pointer == 3'd4 ? 3'd0 : store_read_pointer + 3'd1;
-      end
+      store_read_pointer <= store_read_pointer_next;
     end
   end
 
@@ -692,6 +774,7 @@ module rmac_lookup (
   a_one_way: assert property (@(posedge clk) disable iff (rst) !(c_lookup || c_wt_read) || (way_hit & (way_hit - 4'd1)) == 4'd0);
   a_store_room: assert property (@(posedge clk) disable iff (rst) !store_push || store_count != 3'd5 || store_pop);
   a_response_room: assert property (@(posedge clk) disable iff (rst) {1'b0, store_count} + {3'b0, rsp_valid} <= 4'd6);
+  a_stale_no_hit: assert property (@(posedge clk) disable iff (rst) !(c_lookup || c_wt_read) || !c_clear_pending || (way_hit & clear_ways) == 4'd0);
   a_install_apart: assert property (@(posedge clk) disable iff (rst) !t_install || !c_install);
   for (genvar i = 0; i < 4; i++) begin : g_unique_i
     for (genvar j = i + 1; j < 4; j++) begin : g_unique_j

@@ -1,6 +1,7 @@
 // One 128-bit slice of the read path: fill data register, way mux and response queue.
 module rmac_response_slice (
   input  logic         clk,
+  input  logic         rst,
   input  logic         scan_en,
 
   // FILL DATA
@@ -13,16 +14,16 @@ module rmac_response_slice (
   output logic [127:0] write_line,
   input  logic [3:0][127:0] read_data,
 
-  // RESPOND STAGE
-  input  logic [1:0]   read_way,
-  input  logic         read_fill,
+  // DATA STAGE
+  input  logic [1:0]   data_way,
+  input  logic         data_fill,
   output logic [127:0] read_line,
 
   // RESPONSE QUEUE
   input  logic [4:0]   store_load,
   input  logic         out_load,
-  input  logic         out_from_store,
-  input  logic [2:0]   read_pointer,
+  input  logic [2:0]   read_pointer_next,
+  input  logic         store_nonempty_next,
   output logic [127:0] rsp_data
 );
 
@@ -32,6 +33,32 @@ module rmac_response_slice (
   logic [127:0] fill_line;
   logic [127:0] push_line;
   logic [4:0][127:0] store_lines;
+  logic [1:0]   read_way;
+  logic         read_fill;
+  logic [2:0]   read_pointer;
+  logic         out_from_store;
+
+  // SLICE CONTROL
+  // Each slice registers its own copy of the selects, so no register in the
+  // control region drives the wide multiplexers of all four slices. The keep
+  // stops synthesis from merging the four equal copies back into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    read_way <= data_way;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_fill <= 1'b0;
+      read_pointer <= 3'd0;
+      out_from_store <= 1'b0;
+    end else begin
+      read_fill <= data_fill;
+      read_pointer <= read_pointer_next;
+      out_from_store <= store_nonempty_next;
+    end
+  end
 
   // FILL DATA REGISTER
   rmac_clock_gate u_fill_gate (
