@@ -135,3 +135,12 @@ set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks reg_clk] -to
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# Scan enable in the flow
+# scan_en is constant in func mode and switches only at the 10 ns shift
+# period, so in the flow its paths get the shift mode's 6 ns instead of a
+# core_clk cycle, which would buffer its 12,000 loads for no gain. Hold
+# stays checked.
+if {$mode eq "flow"} {
+  set_max_delay [expr {0.6 * $reg_period}] -from [get_ports scan_en]
+}

@@ -43,6 +43,9 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Flops become scan flops before the power grid, whose global connection then
+# supplies them too.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # ROUTING LAYERS
@@ -54,10 +57,15 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Spares and chain stitching follow global placement, and setup repair
+# follows detailed placement.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # REPAIR AND CLOCK TREE
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
 # REPORTS

@@ -1,6 +1,7 @@
 # OUTLINE
-# Standard cells after scan, clock tree, repair, taps and macro hold buffers.
-set cell_area 10250.0
+# Standard cells after scan, clock tree, repair, taps, spares and macro hold
+# buffers.
+set cell_area 12800.0
 set utilization 0.46
 set aspect 4.0
 # Die to core margin, a whole number of rows and of M4 tracks.

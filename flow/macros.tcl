@@ -86,24 +86,3 @@ foreach way {0 1 2 3} {
   set y [expr {$macro_y + ($way % 2) * $tag_height}]
   place_macro -macro_name [[dict get $tags $way] getName] -location [list $x $y] -orientation $orient
 }
-
-# CHANNEL BLOCKAGES
-# Soft blockages keep global placement out of the channels, so that their
-# routing is left to the macro pins, while repair and hold buffers may still
-# be placed beside the pins.
-proc soft_blockage {block x0 y0 x1 y1} {
-  set blockage [odb::dbBlockage_create $block \
-    [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
-  $blockage setSoft
-}
-
-set macro_top [expr {$macro_y + $data_height}]
-foreach x [lindex $slice_x] {
-  foreach pair {0 1} {
-    set x0 [expr {$x + $pair * $pair_width + $data_width}]
-    soft_blockage $block $x0 $macro_y [expr {$x0 + $channel}] $macro_top
-  }
-}
-set x0 [expr {$tag_pair_x + $tag_width}]
-soft_blockage $block $x0 $macro_y [expr {$x0 + $channel}] $macro_top

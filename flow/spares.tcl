@@ -61,6 +61,11 @@ set ::spare_scan_enable [[$::spare_block findBTerm scan_en] getNet]
 if {$::spare_clock eq "NULL" || $::spare_scan_enable eq "NULL"} {
   error "spares: core_clk or scan_en has no net"
 }
+set ::spare_power [$::spare_block findNet VDD]
+set ::spare_ground [$::spare_block findNet VSS]
+if {$::spare_power eq "NULL" || $::spare_ground eq "NULL"} {
+  error "spares: VDD or VSS is missing"
+}
 
 # Row segment of row index holding x, or the nearest one. Returns {x0 x1 y orient} or {}.
 proc spare_segment {index x} {
@@ -145,7 +150,12 @@ proc spare_cluster {x y direction} {
       incr start [$master getWidth]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] in {POWER GROUND}} {
+        # dont_touch keeps global_connect off these cells, so their supply pins are joined here.
+        if {[$mterm getSigType] eq "POWER"} {
+          $iterm connect $::spare_power
+          continue
+        } elseif {[$mterm getSigType] eq "GROUND"} {
+          $iterm connect $::spare_ground
           continue
         }
         set pin [$mterm getName]

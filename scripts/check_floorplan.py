@@ -51,7 +51,11 @@ die = block.getDieArea()
 macros = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("fakeram")]
 
 # UTILIZATION
-# Standard cells (taps included) and macros over the core, fill left out.
+# Standard cells (taps included) and macros over the core, fill left out. The
+# outline holds 46% once the clock tree, timing repair and macro hold buffers
+# are in (12,800 um2 of cells). CI checks the globally placed database, which
+# lacks about 1,650 um2 of those, so the plan there is
+# (25,281 + 11,150) / 82,530 = 44%.
 cell_area = 0.0
 macro_area = 0.0
 for inst in block.getInsts():
@@ -63,9 +67,9 @@ for inst in block.getInsts():
         cell_area += area
 core_area = microns(core.dx()) * microns(core.dy())
 utilization = 100.0 * (cell_area + macro_area) / core_area
-report(44.0 <= utilization <= 48.0,
+report(42.0 <= utilization <= 46.0,
        f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-       f"core {core_area:.0f} um2, plan 46 +/- 2%)")
+       f"core {core_area:.0f} um2, plan at global placement 44 +/- 2%)")
 
 # MACROS IN THE CORE
 
@@ -117,9 +121,11 @@ for inst in macros:
             clearance_y = min(clearance_y, gap)
             if gap < halo_y - 0.001:
                 short.append(f"{inst.getName()} y {gap:.2f}")
+# Movable cells are held out by the rows checked above once legalized, and
+# before that may overlap a keep-out, so only fixed cells (taps, spares) count.
 intruders = 0
 for inst in block.getInsts():
-    if inst.getMaster().isBlock() or not inst.isPlaced():
+    if inst.getMaster().isBlock() or inst.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED", "COVER"):
         continue
     box = inst.getBBox()
     for macro in macros:

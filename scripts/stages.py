@@ -10,9 +10,11 @@ from pathlib import Path
 # Stage inputs: each stage also depends on every earlier one.
 STAGES = [
     ("1", "synth", ["rtl/*.sv", "flow/config.mk", "flow/yosys/*", "constraints/*.sdc"]),
-    ("2", "floorplan", ["flow/floorplan*.tcl", "flow/macro*.tcl", "flow/pin*.tcl", "flow/pdn*.tcl", "flow/scan_swap.tcl", "flow/tap*.tcl"]),
-    ("3", "place", ["flow/place*.tcl", "flow/spares.tcl", "flow/scan_stitch.tcl"]),
-    ("4", "cts", ["flow/cts*.tcl"]),
+    ("2", "floorplan", ["flow/floorplan*.tcl", "flow/macro*.tcl", "flow/pin*.tcl", "flow/pdn*.tcl", "flow/scan_swap.tcl",
+                        "flow/tap*.tcl", "flow/layer_rc.tcl"]),
+    ("3", "place", ["flow/place*.tcl", "flow/global_place*.tcl", "flow/detail_place*.tcl", "flow/spares.tcl",
+                    "flow/scan_stitch.tcl"]),
+    ("4", "cts", ["flow/*cts*.tcl"]),
     ("5", "route", ["flow/route*.tcl", "flow/grt*.tcl", "flow/antenna*.tcl"]),
     ("6", "final", ["flow/final*.tcl", "flow/*"]),
 ]
@@ -47,10 +49,16 @@ def main():
         previous = digest(files, previous)
         expected[name] = (number, previous)
 
+    # A stage is recorded with the inputs seen at the check, since the files
+    # may change while it runs.
+    pending = stamps / "pending"
     if action == "record":
-        number, value = expected[sys.argv[3]]
+        value = expected[sys.argv[3]][1]
+        if pending.exists():
+            value = dict(line.split() for line in pending.read_text().splitlines()).get(sys.argv[3], value)
         (stamps / f"{sys.argv[3]}.sha").write_text(value + "\n")
         return
+    pending.write_text("".join(f"{name} {value}\n" for name, (_, value) in expected.items()))
 
     # Keep the stages whose inputs are unchanged, in order, and clear the rest
     inputs = [path for files in stage_files(root) for path in files]
