@@ -46,8 +46,8 @@ final: route
 
 # CONTINUOUS INTEGRATION
 # Under make -j3 the sign-off groups run beside synthesis, and the checks of
-# the placed database beside each other. Mutants join the list once the
-# testbench passes, which it now does.
+# the placed database beside each other. Mutants are in the list because the
+# testbench passes.
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
