@@ -28,3 +28,13 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - 9,090 (synthesis)
      - trial_place_1.rst
+   * - place 2
+     - between 380c093 and 4bea8b3 (RTL), 91c9ef8 (flow)
+     - detailed placement with setup repair
+     - +5.1
+     - 0
+     - -10.2 (ideal clocks)
+     - 0 (estimate at placement)
+     - -
+     - 11,274
+     - place_2.rst
