@@ -164,11 +164,12 @@ to be short.
        utilization at the planned core to 47.5%.
      - minor
      - Cell budget counts macro hold buffers and taps, and starts from the
-       measured synthesis (9,090 um2 at a tracker depth of 24). The outline
-       is being re-derived for the final cell area.
+       measured synthesis (9,090 um2 at a tracker depth of 24). The core is
+       sized for 12,800 um2 of final cells, 574.56 x 143.64 um.
      - ``scripts/check_floorplan.py`` at placement and on the final layout
-     - open: budget now 12,300 um2 against the present outline, script not
-       yet run
+     - partly covered: 44.3% at placement (place 2 run record), within the
+       42 to 46% window planned there; the final figure needs the routed
+       layout
    * - DR-14
      - A 1.111 ns period rounds to 1.112 ns in simulation, which gives
        57.55 GB/s, below 57.6.

@@ -4,9 +4,9 @@ Heaven-RMAC integration notes
 
 Heaven-RMAC (level and module ``rmac``) is the remote memory access read
 cache of the NIC, a hard block in ASAP7 designed to close at 900 MHz at SS.
-Its present outline is 556 x 139 um, and the outline is being re-derived for
-the final cell area, so the footprint and pin positions below may still
-change. It sits in the slot between the host interface's transaction
+Its outline is a core of 574.56 x 143.64 um with a 2.16 um margin (die
+578.88 x 147.96 um). The outline is fixed at RTL freeze, so the footprint and
+pin positions below may still change until then. It sits in the slot between the host interface's transaction
 layer to the north and the RMA engine to the south. The ports, registers,
 order rules and resets are specified in the interface specification, and the
 floorplan, budgets and power grid in the plan. These notes collect what the

@@ -362,6 +362,14 @@ allocation leaves the installed line stale.
 An install that is not made still writes its tag word into the victim way and
 clears that way's valid bit, so the victim line is lost.
 
+The PLRU state of a set is three bits, all 0 after a core reset. Bit 0 points
+to the pair of ways to replace (0 for ways 0 and 1, 1 for ways 2 and 3), bit 1
+to the way within the lower pair and bit 2 to the way within the upper pair,
+so the PLRU victim is way 2 + bit 2 when bit 0 is 1 and way bit 1 otherwise.
+A lookup hit and a made install touch their way w, which points bit 0 away
+from w's pair and the bit of w's pair away from w. A write-through hit, a sweep
+and an install that is not made leave the state as it is.
+
 The install's compare cycle records the lookups waiting on E, and E takes
 waiters until then. Each of them is answered, one response slot each, in an
 order that is free. The response slots are granted only after that compare

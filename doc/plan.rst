@@ -252,19 +252,19 @@ north and south edges directly above and below its four data macros.
      - Region
    * - 0 to 12
      - West end with the ``reg_clk`` logic, clock entry and west-edge pins
-   * - 12 to 119
+   * - 12 to 118.9
      - Slice 0
-   * - 119 to 226
+   * - 118.9 to 225.8
      - Slice 1
-   * - 226 to 330
+   * - 225.8 to 348.8
      - Control region with the tag macros (2 x 2, pins facing an inner
        channel), the tracker, epoch table, lookup pipeline, request table
        and register file
-   * - 330 to 437
+   * - 348.8 to 455.7
      - Slice 2
-   * - 437 to 544
+   * - 455.7 to 562.6
      - Slice 3
-   * - 544 to 556
+   * - 562.6 to 574.6
      - East end
 
 A slice is 4 x 16.72 = 66.88 um of macros plus two channels of about 20 um,
@@ -278,8 +278,8 @@ tag macros sit in the control region in two columns of two (2 x 42 = 84 um
 high), pin edges facing a channel of their own, with the tracker beside them
 to keep the compare's fan-out short.
 
-The macros are centred in height, which leaves bands of (139 - 84) / 2 =
-27.5 um above and below. The fill data and host write registers sit in the
+The macros are centred in height, which leaves bands of about
+(143.6 - 84) / 2 = 29.8 um above and below. The fill data and host write registers sit in the
 north band above their slice, and the response queue and write-through
 registers in the south band below it. The macros block M1 to M4 only, so the
 512-bit buses cross the macro row on M5 and M7 as well as through the
@@ -301,7 +301,7 @@ Pin sides
    * - North
      - Fill request, fill data, flush command, host write
      - 1,306
-     - 272 a slice over 107 um, 218 over the control region's 104 um
+     - 272 a slice over 107 um, 218 over the control region's 123 um
    * - South
      - Lookup request, write-through, response
      - 1,215
@@ -309,7 +309,7 @@ Pin sides
    * - West
      - Register port, clocks, resets, scan
      - 112
-     - over 139 um
+     - over 143.6 um
 
 A slice's north pins are ``fd_data``, ``hw_data`` and ``hw_be`` for its bits,
 and its south pins ``wt_data``, ``wt_be`` and ``rsp_data``. At 272 pins over
@@ -375,14 +375,18 @@ leaves about 40 ps to be made up on each of the 2,432 inputs that are used
 (16 x 138 data inputs and 4 x 56 tag inputs). They rest on the typical-only
 macro view and are an estimate.
 
-The present outline, 556 x 139 um (77,284 um2), was sized from an earlier
-estimate of 10,250 um2 of cells at 46% utilization. With scan flops the
-measured synthesis comes to 9,940 um2, 28% above that estimate's 7,750 um2
-for logic and flops, and the sum above would fill the present outline to (25,281 + 12,300) / 77,284 = 48.6%. The
+The first outline, 556 x 139 um, was sized from an early estimate of
+10,250 um2 of cells. The measured synthesis with scan flops comes to
+9,940 um2, 28% above that estimate's 7,750 um2 for logic and flops, and the
 first placement already reached 46% before scan, clock tree, repair and the
-macro hold buffers. The outline is being re-derived for the final cell area,
-and the region widths, pin densities and spare counts below follow the
-present outline until then.
+macro hold buffers. We therefore size the core for 12,800 um2 of final cells,
+the sum above with about 4% of margin for hold repair with a real tree:
+(25,281 + 12,800) / 0.46 = 82,800 um2, which at 4:1 on the row and track grid
+gives a core of 574.56 x 143.64 um (82,530 um2, 46.1%). The slices keep their
+106.88 um pitch, so all the extra width goes to the control region, which
+grows from 104 to 123 um. The floorplan hook derives the outline from these
+figures and the netlist's macro area. The final utilization rests on the hold
+buffer estimate and is confirmed only on the routed layout.
 
 Timing budgets
 ==============
