@@ -57,6 +57,7 @@
       "+test=slots +seed=1",
       "+test=order +seed=1",
       "+test=flush +seed=1",
+      "+test=sweep +seed=1",
       "+test=tracker +seed=1",
       "+test=register +seed=1",
       "+test=core_reset +seed=1",

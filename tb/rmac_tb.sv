@@ -4,8 +4,8 @@ module rmac_tb;
   import rmac_ref::*;
 
   // LIMITS
-  localparam int FLUSH_WAIT_CONTEXT = 2057;             // cycles, plus one for each fill slot in the wait
-  localparam int FLUSH_WAIT_RANGE   = 1033;
+  localparam int FLUSH_WAIT_CONTEXT = 2056;             // cycles, plus one for each fill slot in the wait
+  localparam int FLUSH_WAIT_RANGE   = 1032;
   localparam int REG_TIMEOUT      = 200;                // reg_clk cycles for one register handshake
   localparam int HOT_SETS         = 128;                // sets 0 to 127 hold hit lines, misses use the rest
   localparam int MIN_RESPONSES    = 50;
@@ -972,6 +972,16 @@ module rmac_tb;
     fail($sformatf("sweep still active, STATUS 0x%08h", status));
   endtask
 
+  task automatic wait_flushes_ordered();
+    while (flush_queue.size() > 0 || fl_hold || flush_wait)
+      cycles(1);
+  endtask
+
+  task automatic wait_writes_ordered();
+    while (write_queue.size() > 0 || wt_hold || write_wait)
+      cycles(1);
+  endtask
+
   // look up lines of the hit sets until each is installed, then confirm each hits
   // Warm in batches below the tracker depth, because a non-allocating read is never installed.
   task automatic warm_hot(int count);
@@ -1293,6 +1303,42 @@ module rmac_tb;
       wait_quiet("write order");
     end
 
+    // a lookup ordered after a write never joins the entry that the write poisoned
+    for (int round = 0; round < 4; round++) begin
+      int requested;
+      key = fresh_key();
+      fills_held = 1;
+      lookup(key);
+      wait_fill_request(key);
+      cycles(round);
+      write_line(key, random_line(), random_enable());
+      wait_writes_ordered();
+      requested = board.allocations + board.nonalloc_reads;
+      lookup(key);
+      cycles(60);
+      if (board.allocations + board.nonalloc_reads == requested)
+        fail($sformatf("lookup of ctx %02h line %011h after its write sent no fill request of its own", key_ctx(key), key_line(key)));
+      wait_quiet("poisoned entry");
+    end
+
+    // a fill request never passes an older host write to its line
+    for (int round = 0; round < 4; round++) begin
+      key = fresh_key();
+      hw_stall = 1;
+      write_line(key, random_line(), random_enable());
+      wait_writes_ordered();
+      cycles(round);
+      lookup(key);
+      cycles(60);
+      if (last_fill_request_event.exists(key))
+        fail($sformatf("fill request for ctx %02h line %011h left while the older host write was held", key_ctx(key), key_line(key)));
+      hw_stall = 0;
+      wait_quiet("host write first");
+      if (!last_fill_request_event.exists(key) || !last_host_write_event.exists(key)
+          || last_fill_request_event[key] < last_host_write_event[key])
+        fail($sformatf("fill request for ctx %02h line %011h left before the older host write", key_ctx(key), key_line(key)));
+    end
+
     // fill requests held while every id misses
     for (int round = 0; round < 2; round++) begin
       fr_stall = 1;
@@ -1353,6 +1399,144 @@ module rmac_tb;
     wait_quiet("context flushes");
     $display("largest flush wait %0d cycles, bound %0d plus fill slots", max_flush_wait, FLUSH_WAIT_CONTEXT);
     check_counters("flush");
+  endtask
+
+  // line address bit 38 is set in every tag, so a lost tag bit shows as a miss
+  function automatic key_t way_key(int way, int set);
+    return line_key(8'h60, {34'(34'h4000_0A00 + way), 8'(set)});
+  endfunction
+
+  function automatic key_t order_key(int line, int set);
+    return line_key(8'h64, {34'(34'h4000_0C00 + line), 8'(set)});
+  endfunction
+
+  // A miss is seen as the fill request it sends, a hit as a response in the hit latency.
+  task automatic expect_lookup(key_t key, bit hit, string where);
+    int  events_seen;
+    bit  requested;
+    events_seen = host_events;
+    if (hit)
+      hot_line[key] = 1;
+    lookup(key);
+    wait_quiet(where);
+    hot_line.delete(key);
+    requested = last_fill_request_event.exists(key) && last_fill_request_event[key] > events_seen;
+    if (hit && requested)
+      fail($sformatf("%s: line %011h missed, expected a hit", where, key_line(key)));
+    if (!hit && !requested)
+      fail($sformatf("%s: line %011h sent no fill request, expected a miss", where, key_line(key)));
+  endtask
+
+  // Lines are named by letter and every lookup waits for the last to finish, so fills install in order.
+  task automatic replacement_order(int set, string names, string results);
+    hot_judged = 1;
+    for (int i = 0; i < names.len(); i++)
+      expect_lookup(order_key(int'(names[i]) - 65, set), results[i] == "h",
+                    $sformatf("replacement in set %0d, lookup %0d (%s)", set, i, names.substr(i, i)));
+    hot_judged = 0;
+  endtask
+
+  task automatic test_sweep();
+    key_t      keys[$];
+    key_t      key;
+    bit [31:0] status;
+    bit [31:0] installed;
+    start_reset();
+
+    // PLRU REPLACEMENT
+    // B and A touched last leave bit 0 at 1 and bit 2 at 0, so E replaces C.
+    replacement_order(37, "ABCDBAEBAC", "mmmmhhmhhm");
+
+    // C then B touched leave bits 0, 1 and 2 at 1, 0 and 1. The misses then replace D, A, C, B and E
+    // in turn. Each of the first four is looked up next, so a wrong victim shows as an unexpected hit.
+    replacement_order(38, "ABCDCBEDACBDCAB", "mmmmhhmmmmmhhhh");
+    reg_read(REG_FILLS, installed);
+
+    // every way of every set
+    for (int set = 0; set < 256; set += 4) begin
+      for (int index = set; index < set + 4; index++)
+        for (int way = 0; way < 4; way++)
+          lookup(way_key(way, index));
+      wait_quiet("every way");
+    end
+    for (int set = 0; set < 256; set++)
+      for (int way = 0; way < 4; way++)
+        hot_line[way_key(way, set)] = 1;
+    hot_judged = 1;
+    for (int set = 0; set < 256; set++)
+      for (int way = 0; way < 4; way++)
+        lookup(way_key(way, set));
+    wait_quiet("every way check");
+    hot_judged = 0;
+    hot_line.delete();
+    expect_register(REG_FILLS, installed + 32'd1024, "FILLS_INSTALLED with every way filled");
+
+    // range flush over a full cache under a write-through stream
+    for (int set = 0; set < 256; set++)
+      change_line(way_key(0, set));
+    flush(1, 8'h60, {34'h4000_0A00, 8'h00}, {34'h4000_0A00, 8'hFF});
+    write_hot_share = 0;
+    write_rate = 1000;
+    wait_flushes_ordered();
+    reg_read(REG_FILLS, installed);
+    key = way_key(0, random(256));
+    lookup(key);
+    write_line(key, random_line(), random_enable());
+    cycles(60);
+    lookup(key);
+    cycles(60);
+    lookup(key);
+    write_rate = 0;
+    wait_quiet("range with writes");
+    expect_register(REG_FILLS, installed, "FILLS_INSTALLED after fills inside the active range");
+    wait_sweeps_idle();
+    for (int set = 0; set < 256; set++)
+      lookup(way_key(0, set));
+    wait_quiet("range check");
+
+    // bump count held until a full pass has ended
+    reg_read(REG_STATUS, status);
+    if (status[15:12] != 0)
+      fail($sformatf("STATUS 0x%08h counts bumps with no flush since the last pass", status));
+    flush(0, 8'h61, '0, '0);
+    wait_flushes_ordered();
+    reg_read(REG_STATUS, status);
+    if (status[15:12] != 1 || status[8] != 1)
+      fail($sformatf("STATUS 0x%08h after one context flush, expected 1 bump and an active sweep", status));
+    wait_sweeps_idle();
+
+    // sixteen context flushes over cached lines of the context
+    for (int set = 0; set < 256; set++)
+      change_line(way_key(1, set));
+    for (int i = 0; i < 16; i++)
+      flush(0, 8'h60, '0, '0);
+    wait_flushes_ordered();
+    wait_quiet("context flushes");
+    for (int set = 0; set < 256; set++) begin
+      lookup(way_key(1, set));
+      if (set % 16 == 15)
+        wait_quiet("wrap check");
+    end
+    wait_sweeps_idle();
+
+    // range flush with every entry in the range waiting for its fill
+    fills_held = 1;
+    for (int i = 0; i < 12; i++) begin
+      keys.push_back(line_key(8'h62, {34'h4000_0B00, 8'(160 + i)}));
+      lookup(keys[i]);
+    end
+    foreach (keys[i])
+      wait_fill_request(keys[i]);
+    foreach (keys[i])
+      change_line(keys[i]);
+    flush(1, 8'h62, {34'h4000_0B00, 8'd160}, {34'h4000_0B00, 8'd171});
+    wait_flushes_ordered();
+    wait_sweeps_idle();
+    wait_quiet("poisoned entries");
+    foreach (keys[i])
+      lookup(keys[i]);
+    wait_quiet("poisoned entries check");
+    check_counters("sweep");
   endtask
 
   task automatic test_tracker();
@@ -1672,6 +1856,7 @@ module rmac_tb;
       "slots":        test_slots();
       "order":        test_order();
       "flush":        test_flush();
+      "sweep":        test_sweep();
       "tracker":      test_tracker();
       "register":     test_register();
       "core_reset":   test_core_reset();
