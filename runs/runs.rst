@@ -38,3 +38,18 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - 11,274
      - place_2.rst
+
+Function runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+     - record
+   * - coverage and mutants
+     - 380c093
+     - lines 99.7%, branches 99.2%, mutants 27 of 30 and 15 of 20, eight survivors
+     - mutants_1.rst
