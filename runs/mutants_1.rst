@@ -71,7 +71,7 @@ and every compare reads the same epoch table, so a context whose epoch did
 not restart at 0 only has all its epoch values shifted by a constant modulo
 16. The tag compare and the sweep's stale test compare for equality, so the
 shift never changes a hit or a clear, and the wrap guard and ``STATUS``
-count bumps, never epoch values. We keep the reset because it gives the
-table a known state for scan and for debug reads of the tag macros.
+count bumps, never epoch values. The reset stays in the design, which is
+not changed to remove a mutant.
 
 A new mutant run on the final RTL has not been made in this record.
