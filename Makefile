@@ -82,6 +82,19 @@ test:
 model:
 	$(MAKE) -f model/model.mk model
 
+# SIGN-OFF
+# The scan shift simulation, the four-state reset simulation and the clock
+# slew measurement are not written yet, so this target stops after the
+# project's placement-level scripts with an error rather than pass without them.
+FINAL := $(RESULTS)/6_final.odb
+
+signoff: final
+	signoff run signoff/rmac.toml --out build/signoff/rmac
+	openroad -python scripts/check_floorplan.py $(FINAL) flow/config.mk
+	openroad -python scripts/check_spares.py $(FINAL)
+	openroad -exit -no_splash -db $(FINAL) scripts/check_vt.tcl
+	@echo "missing own checks: scan shift simulation, four-state reset simulation, clock slew"; exit 1
+
 ci:
 	.ci/run
 

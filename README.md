@@ -1,0 +1,86 @@
+# Heaven-RMAC
+
+Heaven-RMAC is the remote memory access read cache of the NIC, one instance
+per host link. It holds 64-byte host lines in 4 ways by 256 sets, tagged by
+a 48-bit virtual address, an 8-bit translation context and a 4-bit context
+epoch. Lookups from the RMA engine hit in 5 cycles at one line per cycle,
+misses are merged into up to 24 fills in flight, writes go through to the
+host and merge into hit lines, and the host flushes by context or by address
+range. The block is one flat level, `rmac`, in ASAP7 at 900 MHz at SS, with
+sixteen 256x128 data macros and four 256x64 tag macros in a 4:1 strip.
+
+![placed layout](runs/place_2.png)
+
+The picture is the placed design of run place_2: macros in blue, standard
+cells by density, spare clusters in green.
+
+## Status
+
+**Not signed off.** The design has been taken through placement only. No
+clock tree, routing, GDS or full sign-off run exists yet, so no layout
+figure below is final, and timing is with ideal clocks. The column "run"
+names the record in `runs/` and the commit the figure comes from.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 900 MHz at SS (constrained at 1110 ps) | WNS +5.1 ps, TNS 0 at placement after setup repair, ideal clocks | place_2 (RTL between 380c093 and 4bea8b3) |
+| register clock | 100 MHz, asynchronous | met at placement (crossings under 1111 ps bounds) | place_2 |
+| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | bench workload, sign-off bench check, 380c093 |
+| hit latency | at most 6 cycles | 5 cycles | bench workload, 380c093 |
+| cells | about 50,000 (ceiling 100,000) | 71,017 logic cells at a tracker depth of 24, the nearest accepted depth | place_2 synthesis, trial_synthesis |
+| utilization | 46% | 44.3% at placement (44% planned there) | place_2 |
+| SLVT share | at most 35% of cells | 9.2% at placement | place_2 |
+| spare cells | 2% of cell area, every point within 20 um | 2.40%, worst point 19.0 um, at placement | place_2 |
+| routing layers | signals on M1 to M7 | set in the flow; not routed yet | |
+| static IR drop | within 3% per rail | not run | |
+| setup and hold in both modes, both corners | sign-off | not run | |
+| DRC, LVS, antennas | sign-off | not run | |
+| testbench | all runs pass | 12 of 12 runs pass, seeds 1 to 6 | bench, 4bea8b3 and later |
+| coverage | 90% lines and branches | 99.7% lines, 99.2% branches | mutants_1, 380c093 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20; every survivor but one answered since | mutants_1, 380c093 |
+| protocol models | pass | `make model` passes | protocol models note |
+
+What is open:
+
+- the clock tree, routing, fill and GDS, and the full `signoff run` on them;
+  `signoff/pending` will list each miss of that run with its figure;
+- the project's own scan shift simulation through every chain, the
+  four-state reset simulation and the clock slew measurement, which are not
+  written yet (`make signoff` stops with an error at that point);
+- the hand-off views (LEF, Liberty, SPEF, SDC by mode) and the revision A1
+  metal-only change.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `rmac` |
+| `tb/`, `model/` | self-checking testbench, its reference model, and the Murphi protocol models |
+| `constraints/` | the SDC for the modes `func` and `shift` |
+| `flow/` | OpenROAD-flow-scripts configuration and the project's hooks (floorplan, macros, pins, power grid, scan, spares, clock tree, repair) |
+| `scripts/` | the project's own checks (floorplan, placement, spares, Vt mix) and flow helpers |
+| `signoff/` | sign-off configuration; `rmac.limits.toml` holds the specification's limits |
+| `doc/` | plan, interface specification, integration notes, design review |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Tools
+
+The build needs the installed `signoff` command (the project's sign-off),
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its ASAP7 platform,
+Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout,
+and Python 3. `make model` also needs the Murphi model checker `rumur`
+(Debian package `rumur`) and a C compiler.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make check
+
+It runs `signoff run signoff/rmac.toml --only lock,design,bench,mutants`, the flow
+through global placement, the placement checks of `scripts/`, and
+`signoff run --early` on the placed database.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make final` (each stage is kept while its inputs' content is
+unchanged), `make model` (protocol models, outside CI), `make signoff`.
