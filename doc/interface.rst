@@ -602,6 +602,10 @@ neighbouring slots in that order.
      - The install picks its victim in its tag cycle, before slot k's update
        lands, so the previous slot's update may not steer the choice. Only
        the replacement choice is affected.
+   * - Sweep read in slot k, fill install in that set in slot k+2
+     - The install picks its victim as if the ways that the sweep finds stale
+       were still valid, and treats only the ways that it clears inside the
+       active range as invalid. Only the replacement choice is affected.
    * - Two flushes
      - In acceptance order. One flush register serves both kinds.
    * - Last free entry allocated in slot k, a miss to another line in k+1

@@ -383,6 +383,7 @@ module rmac #(
     .c_line               (c_line),
     .c_limit              (c_limit),
     .c_ctx                (c_ctx),
+    .c_epoch              (c_epoch),
     .tag_words            (tag_words),
     .clear_valid          (clear_valid),
     .clear_set            (clear_set),

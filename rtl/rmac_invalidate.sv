@@ -42,6 +42,7 @@ module rmac_invalidate (
   input  logic [41:0] c_line,              // range base of a flush
   input  logic [41:0] c_limit,
   input  logic [7:0]  c_ctx,
+  input  logic [3:0]  c_epoch,             // epoch of c_ctx read in the tag cycle
   input  logic [3:0][45:0] tag_words,
 
   // SWEEP CLEAR STAGE
@@ -65,6 +66,7 @@ module rmac_invalidate (
   // EPOCH TABLE
   logic [3:0]  epoch [256];
   logic        bump;
+  logic [3:0]  bump_epoch;
 
   // ACTIVE RANGE
   logic        range_active;
@@ -139,13 +141,22 @@ module rmac_invalidate (
   assign bump = c_flush && !c_range;
   assign t_epoch = epoch[t_ctx] + {3'b0, bump && c_ctx == t_ctx};
 
+  // EPOCH BUMP
+  // A context flush carries its epoch from the tag cycle read above, which
+  // already holds the bump of the slot ahead, so the bump needs no second read.
+  assign bump_epoch = c_epoch + 4'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < 256; i++) begin
         epoch[i] <= 4'd0;
       end
-    end else if (bump) begin
-      epoch[c_ctx] <= epoch[c_ctx] + 4'd1;
+    end else begin
+      for (int i = 0; i < 256; i++) begin
+        if (bump && c_ctx == 8'(i)) begin
+          epoch[i] <= bump_epoch;
+        end
+      end
     end
   end
 
@@ -290,6 +301,7 @@ module rmac_invalidate (
 
   // ASSERTIONS
   a_bump_guard: assert property (@(posedge clk) disable iff (rst) !bump || status_bumps != 4'd15);
+  a_bump_epoch: assert property (@(posedge clk) disable iff (rst) !bump || c_epoch == epoch[c_ctx]);
   a_single_range: assert property (@(posedge clk) disable iff (rst) !range_start || !range_active);
   a_pass_order: assert property (@(posedge clk) disable iff (rst) !pass_done || pass_running);
 

@@ -207,9 +207,13 @@ module rmac_lookup (
   logic [3:0]  install_way;
   logic        t_pending;
   logic        c_pending;
+  logic [3:0]  t_valid_read;
   logic [3:0]  t_valid_bits;
+  logic [3:0]  install_ahead;
+  logic [3:0]  t_valid_next;
   logic [2:0]  t_plru_bits;
   logic [1:0]  victim;
+  logic [3:0]  c_valid_read;               // valid bits of the set as written at the tag edge
   logic [3:0]  c_valid_bits;
   logic [2:0]  c_plru_bits;
   logic [3:0]  way_hit;
@@ -428,14 +432,22 @@ module rmac_lookup (
     t_pass_last <= g_pass_last;
   end
 
+  // VALID BITS OF THE SET
+  // The read is made in the tag cycle and registered for the compare cycle. It
+  // takes in both writes at the tag edge, the registered sweep clear and the
+  // install in compare, so it equals the table in the compare cycle.
+  assign t_pending = pending_valid && pending_set == t_line[7:0];
+  assign t_valid_read = line_valid[t_line[7:0]] & ~(t_pending ? pending_ways : 4'b0);
+  assign install_ahead = c_install && c_line[7:0] == t_line[7:0] ? 4'b0001 << c_victim : 4'b0;
+  assign t_valid_next = (t_valid_read & ~install_ahead) | (install_commit ? install_ahead : 4'b0);
+
   // VICTIM CHOICE
   // The valid and PLRU bits read here lack the update of the slot in compare.
-  // This can only change the replacement choice, so the install is not delayed for it.
-  // The sweep clears and PLRU update of earlier slots that are still in flight
-  // are bypassed.
+  // The sweep clear two slots ahead is taken from its registered range result
+  // only, because its stale test comes too late for the tag write enables. Both
+  // can only change the replacement choice, so the install is not delayed for them.
   assign t_clear_pending = clear_valid && clear_set == t_line[7:0];
-  assign t_pending = pending_valid && pending_set == t_line[7:0];
-  assign t_valid_bits = line_valid[t_line[7:0]] & ~(t_clear_pending ? clear_ways : 4'b0) & ~(t_pending ? pending_ways : 4'b0);
+  assign t_valid_bits = t_valid_read & ~(t_clear_pending ? clear_range : 4'b0);
   assign t_plru_bits = plru_write && plru_write_set == t_line[7:0] ? plru_write_bits : plru[t_line[7:0]];
 
   always_comb begin
@@ -530,6 +542,7 @@ module rmac_lookup (
     c_pass_last <= t_pass_last;
     c_in_range <= t_in_range;
     c_victim <= victim;
+    c_valid_read <= t_valid_next;
   end
 
   // TAG COMPARE
@@ -538,7 +551,7 @@ module rmac_lookup (
   // bypassed here, and that comes straight from a register.
   assign c_clear_pending = clear_valid && clear_set == c_line[7:0];
   assign c_pending = pending_valid && pending_set == c_line[7:0];
-  assign c_valid_bits = line_valid[c_line[7:0]] & ~(c_clear_pending ? clear_range : 4'b0) & ~(c_pending ? pending_ways : 4'b0);
+  assign c_valid_bits = c_valid_read & ~(c_clear_pending ? clear_range : 4'b0) & ~(c_pending ? pending_ways : 4'b0);
   assign c_plru_bits = plru_write && plru_write_set == c_line[7:0] ? plru_write_bits : plru[c_line[7:0]];
   assign expected = {c_epoch, c_ctx, c_line[41:8]};
 
@@ -775,6 +788,7 @@ module rmac_lookup (
   a_store_room: assert property (@(posedge clk) disable iff (rst) !store_push || store_count != 3'd5 || store_pop);
   a_response_room: assert property (@(posedge clk) disable iff (rst) {1'b0, store_count} + {3'b0, rsp_valid} <= 4'd6);
   a_stale_no_hit: assert property (@(posedge clk) disable iff (rst) !(c_lookup || c_wt_read) || !c_clear_pending || (way_hit & clear_ways) == 4'd0);
+  a_valid_read: assert property (@(posedge clk) disable iff (rst) !(c_lookup || c_wt_read || c_sweep || c_install) || c_valid_read == line_valid[c_line[7:0]]);
   a_install_apart: assert property (@(posedge clk) disable iff (rst) !t_install || !c_install);
   for (genvar i = 0; i < 4; i++) begin : g_unique_i
     for (genvar j = i + 1; j < 4; j++) begin : g_unique_j
