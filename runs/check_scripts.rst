@@ -1,0 +1,62 @@
+Project check scripts on bad inputs
+===================================
+
+Each of the project's own checks was run once on a database or
+configuration made bad on purpose, to see it fail, and on the real placed
+database, where every line passes. The bad inputs were scratch copies and
+are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - output
+   * - ``scripts/check_placed.tcl``
+     - SDC with a misspelled port (``lk_vald``)
+     - ``FAIL sdc (flow): 1 warnings {[WARNING STA-0366] port 'lk_vald' not found.}``
+   * - ``scripts/check_placed.tcl``
+     - SDC without output delays
+     - ``FAIL check_setup (flow): {Warning: There are 520 unconstrained endpoints.} {  rsp_data[0]} ...``
+   * - ``scripts/check_placed.tcl``
+     - one data macro moved onto its neighbour
+     - ``FAIL macros: 20 placed, 1 faults {u_data_w0_s0.u_macro overlaps u_data_w0_s1.u_macro}``
+   * - ``scripts/check_placed.tcl``
+     - one data macro off the M4 tracks
+     - ``FAIL macros: 20 placed, 1 faults {u_data_w0_s2.u_macro/rd_out[0] off the M4 tracks}``
+   * - ``scripts/check_placed.tcl``
+     - VSS M5 straps removed
+     - ``FAIL power grid VSS: {[WARNING PSM-0038] Unconnected shape on net VSS ...}``
+   * - ``scripts/check_placed.tcl``
+     - spare cells without supply connections (an earlier flow)
+     - ``FAIL supply pins: 3934 unconnected spare_167_tie/VDD spare_167_tie/VSS ...``
+   * - ``scripts/check_floorplan.py``
+     - one macro of a mirrored pair flipped
+     - ``FAIL macro orientation: 9 channels, 5 abutted backs [...] pins west face no channel``
+   * - ``scripts/check_floorplan.py``
+     - configuration with ``MAX_ROUTING_LAYER = M9``
+     - ``FAIL routing layers M1 to M9 in ... (M1 to M7 allowed)``
+   * - ``scripts/check_floorplan.py``
+     - missing database
+     - ``FAIL ... not found`` with exit status 1
+   * - ``scripts/check_vt.tcl``
+     - placed database with every other RVT logic cell swapped to SLVT
+     - ``FAIL vt: RVT 32843, LVT 10581, SLVT 38267, other 0, SLVT 46.8% of 81691 cells (35% allowed)``
+   * - ``scripts/check_spares.py``
+     - 152 spare cells removed between x = 360 and 410 um
+     - ``FAIL coverage: worst point (393, 2) is 42.14 um from a spare, 4429 of 77840 points beyond 20 um``
+
+Notes
+-----
+
+* ``check_placed.tcl`` runs in the flow's own mode (``scan_en`` free) and
+  in ``func``. In ``shift`` the clock gates' test enable is held at 1, and
+  OpenSTA then passes no clock edge through them, so the gated registers
+  read as unconstrained. Shift mode is left to sign-off's early and full
+  runs.
+* The power grid is checked with ``check_power_grid -floorplanning`` on the
+  globally placed database, where cells are not yet legal. Every cell's own
+  supply pins are checked separately.
+* ``check_floorplan.py`` holds utilization at global placement to 42 to 46%,
+  the plan's 44% there, because about 1,650 um2 of tree, repair and macro
+  hold buffers come later.
