@@ -38,6 +38,16 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - 11,274
      - place_2.rst
+   * - place 3
+     - f507d64 (RTL), 91c9ef8 (flow)
+     - detailed placement with setup repair
+     - -1.1
+     - -1.5
+     - -10.2 (ideal clocks)
+     - 0 (estimate at placement)
+     - -
+     - 10,917
+     - place_3.rst
 
 Function runs
 -------------

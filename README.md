@@ -9,9 +9,10 @@ host and merge into hit lines, and the host flushes by context or by address
 range. The block is one flat level, `rmac`, in ASAP7 at 900 MHz at SS, with
 sixteen 256x128 data macros and four 256x64 tag macros in a 4:1 strip.
 
-![placed layout](runs/place_2.png)
+![placed layout](runs/place_3.png)
 
-The picture is the placed design of run place_2: macros in blue, standard
+The picture is the placed design of run place_3, drawn by
+`scripts/layout_png.py`: macros in blue, standard
 cells by density, spare clusters in green.
 
 ## Status
@@ -23,21 +24,21 @@ names the record in `runs/` and the commit the figure comes from.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at SS (constrained at 1110 ps) | WNS +5.1 ps, TNS 0 at placement after setup repair, ideal clocks | place_2 (RTL between 380c093 and 4bea8b3) |
-| register clock | 100 MHz, asynchronous | met at placement (crossings under 1111 ps bounds) | place_2 |
-| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | bench workload, sign-off bench check, 380c093 |
-| hit latency | at most 6 cycles | 5 cycles | bench workload, 380c093 |
-| cells | about 50,000 (ceiling 100,000) | 71,017 logic cells at a tracker depth of 24, the nearest accepted depth | place_2 synthesis, trial_synthesis |
-| utilization | 46% | 44.3% at placement (44% planned there) | place_2 |
-| SLVT share | at most 35% of cells | 9.2% at placement | place_2 |
-| spare cells | 2% of cell area, every point within 20 um | 2.40%, worst point 19.0 um, at placement | place_2 |
+| core clock | 900 MHz at SS (constrained at 1110 ps) | WNS -1.1 ps, TNS -1.5 ps at placement after setup repair, ideal clocks (bar for this stage: -55 ps) | place_3, f507d64 |
+| register clock | 100 MHz, asynchronous | met at placement (crossings under their 1111 ps bounds) | place_3, f507d64 |
+| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | sign-off bench check (workload run), f507d64 |
+| hit latency | at most 6 cycles | 5 cycles | sign-off bench check (workload run), f507d64 |
+| cells | about 50,000 (ceiling 100,000) | 67,216 logic cells at a tracker depth of 24, the nearest accepted depth | place_3 synthesis, trial_synthesis |
+| utilization | 46% | 43.8% at global placement (44% planned there) | place_3 |
+| SLVT share | at most 35% of cells | 3.4% at placement | place_3 |
+| spare cells | 2% of cell area, every point within 20 um | 2.39%, worst point 19.45 um, at placement | place_3 |
 | routing layers | signals on M1 to M7 | set in the flow; not routed yet | |
 | static IR drop | within 3% per rail | not run | |
 | setup and hold in both modes, both corners | sign-off | not run | |
 | DRC, LVS, antennas | sign-off | not run | |
-| testbench | all runs pass | 12 of 12 runs pass, seeds 1 to 6 | bench, 4bea8b3 and later |
+| testbench | all runs pass | 12 of 12 runs pass (seeds 1 to 6 run by hand) | sign-off bench check, f507d64 |
 | coverage | 90% lines and branches | 99.7% lines, 99.2% branches | mutants_1, 380c093 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20; every survivor but one answered since | mutants_1, 380c093 |
+| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 (CI run); survivors listed in mutants_2 | mutants_2, f507d64 |
 | protocol models | pass | `make model` passes | protocol models note |
 
 What is open:
