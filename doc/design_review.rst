@@ -131,7 +131,8 @@ to be short.
      - Pair backs abut, across slices too. Clusters sit along both macro
        edges of every channel at 12 um pitch, and on a 28 um grid elsewhere.
      - ``scripts/check_spares.py`` on the placed and final layout
-     - planned: script exists, not yet run, no placement with spares yet
+     - partly covered: passes on the placed layout (worst point 19.45 um,
+       run record place_3); the final layout is not built yet
    * - DR-10
      - Fed at one point a bump at a 50 um pitch, the slices' macro power
        density gives an estimated 3.1 to 3.4% static drop.
@@ -167,9 +168,9 @@ to be short.
        measured synthesis (9,090 um2 at a tracker depth of 24). The core is
        sized for 12,800 um2 of final cells, 574.56 x 143.64 um.
      - ``scripts/check_floorplan.py`` at placement and on the final layout
-     - partly covered: 44.3% at placement (place 2 run record), within the
-       42 to 46% window planned there; the final figure needs the routed
-       layout
+     - partly covered: 43.8% at global placement (run record place_3),
+       within the 42 to 46% window planned there; the final figure needs
+       the routed layout
    * - DR-14
      - A 1.111 ns period rounds to 1.112 ns in simulation, which gives
        57.55 GB/s, below 57.6.
@@ -182,10 +183,11 @@ to be short.
        1078 ps as usable time.
      - minor
      - Budget restated for the 46-bit tag word and about 1030 ps.
-     - Placed timing at SS (run record "First placement on the planned
-       floorplan")
-     - open: first placement of an earlier RTL 127 ps short, present RTL not
-       yet placed
+     - Placed timing at SS (run records trial_place_1 and place_3)
+     - partly covered: the first placement missed the compare cycle by
+       127 ps; after the RTL changes placement reads -1.1 ps at SS with
+       ideal clocks, and no tag-macro path is within 100 ps of failing;
+       timing with a built tree is not run yet
    * - DR-16
      - Port register skew was measured against the port registers' own mean
        arrival.
