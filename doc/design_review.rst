@@ -186,7 +186,8 @@ to be short.
      - Placed timing at SS (run records trial_place_1 and place_3)
      - partly covered: the first placement missed the compare cycle by
        127 ps; after the RTL changes placement reads -1.1 ps at SS with
-       ideal clocks, and no tag-macro path is within 100 ps of failing;
+       ideal clocks, and the worst tag-macro path (to the allocate permit)
+       has +8.3 ps;
        timing with a built tree is not run yet
    * - DR-16
      - Port register skew was measured against the port registers' own mean

@@ -33,8 +33,14 @@ Diagnosis
   This is inside the 5% bar of -55 ps and is left for the repair after the
   clock tree, where the port budget counts from the mean arrival.
 * The compare-cycle families of the first placement are gone. The worst
-  path through the tag macros now has about 140 ps of slack at global
-  placement.
+  path from a tag macro now ends at the tracker's allocate permit with
+  +8.3 ps after repair, and the worst through a data macro at a slice's
+  response register with +292 ps:
+
+  .. code-block:: text
+
+     u_tracker.permit$_SDFF_PN1_/D (SDFHx1_ASAP7_75t_R) 1019.43 1011.10    8.33 (MET)
+     u_slice_s3.rsp_data[74]$_DFF_P_/D (SDFHx1_ASAP7_75t_R) 1014.70  722.50  292.19 (MET)
 
 Results
 -------
