@@ -3,7 +3,9 @@
 CORES ?= 8
 WORK ?= build/rmac
 RESULTS := $(WORK)/results/asap7/rmac/base
-FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow's own makefile makes some files as side effects, so it runs
+# serially even when this one runs under -j.
+FLOW := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(CORES)
 STAGES := python3 scripts/stages.py
 
