@@ -48,6 +48,16 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - 10,917
      - place_3.rst
+   * - cts 1
+     - f507d64 (RTL), 91c9ef8 (flow)
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -269.7 (clock-gate enables)
+     - -10,058
+     - -236.4 (5,838 endpoints)
+     - -
+     - -
+     - -
+     - cts_1.rst
 
 Function runs
 -------------
