@@ -37,9 +37,9 @@ Diagnosis
 * Paths from late registers to early ones fail hold by up to 236 ps. Most
   are scan shift paths (``scan_en`` is free in the flow's mode), the worst
   into a spare flop, whose clock pin is also on the shallow tree.
-* The four macros' clock pins were hung within 8 to 32 um of a register
-  leaf, so the macro part of the plan worked. One data macro is 32 um from
-  its leaf.
+* The 20 macro clock pins were hung on register-tree nets whose drivers
+  lie 2.6 to 32.4 um away, so the macro part of the plan worked. One data
+  macro (``u_data_w0_s0``) is 32 um from its driver.
 
 Next steps
 ----------
