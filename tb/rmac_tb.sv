@@ -1365,8 +1365,14 @@ module rmac_tb;
     check_counters("order");
   endtask
 
+  function automatic key_t context_key(int ctx);
+    return line_key(8'(ctx), {34'h4000_0D00, 8'(ctx)});
+  endfunction
+
   task automatic test_flush();
     bit [31:0] status;
+    key_t      key;
+    int        events;
     start_reset();
     warm_hot(HOT_SETS);
 
@@ -1398,6 +1404,50 @@ module rmac_tb;
       cycles(100);
     wait_quiet("context flushes");
     $display("largest flush wait %0d cycles, bound %0d plus fill slots", max_flush_wait, FLUSH_WAIT_CONTEXT);
+
+    // EVERY CONTEXT
+    // Each context is flushed in turn. Its line must hit just before and miss just after,
+    // and at the end every refilled line must hit, so a bump that lands on another context shows.
+    // Context 0xEE is left out of the hit checks, because its fills always return with fd_err.
+    for (int ctx = 0; ctx < 256; ctx++) begin
+      lookup(context_key(ctx));
+      if (ctx % 16 == 15)
+        wait_quiet("every context");
+    end
+    hot_line.delete();
+    for (int ctx = 0; ctx < 256; ctx++)
+      if (ctx != 8'hEE)
+        hot_line[context_key(ctx)] = 1;
+    hot_judged = 1;
+    for (int ctx = 0; ctx < 256; ctx++)
+      lookup(context_key(ctx));
+    wait_quiet("every context check");
+    for (int first = 0; first < 256; first += 8) begin
+      for (int ctx = first; ctx < first + 8; ctx++)
+        lookup(context_key(ctx));
+      wait_quiet("context before its flush");
+      for (int ctx = first; ctx < first + 8; ctx++) begin
+        hot_line.delete(context_key(ctx));
+        flush(0, 8'(ctx), '0, '0);
+      end
+      wait_flushes_ordered();
+      events = host_events;
+      for (int ctx = first; ctx < first + 8; ctx++)
+        lookup(context_key(ctx));
+      wait_quiet("context after its flush");
+      for (int ctx = first; ctx < first + 8; ctx++) begin
+        key = context_key(ctx);
+        if (!last_fill_request_event.exists(key) || last_fill_request_event[key] <= events)
+          fail($sformatf("context %02h line %011h sent no fill request after its flush", ctx, key_line(key)));
+        if (ctx != 8'hEE)
+          hot_line[key] = 1;
+      end
+    end
+    for (int ctx = 0; ctx < 256; ctx++)
+      lookup(context_key(ctx));
+    wait_quiet("every context after all flushes");
+    hot_judged = 0;
+    hot_line.delete();
     check_counters("flush");
   endtask
 
@@ -1441,6 +1491,8 @@ module rmac_tb;
     key_t      key;
     bit [31:0] status;
     bit [31:0] installed;
+    int        events;
+    int        victim;
     start_reset();
 
     // PLRU REPLACEMENT
@@ -1453,12 +1505,13 @@ module rmac_tb;
     reg_read(REG_FILLS, installed);
 
     // every way of every set
-    for (int set = 0; set < 256; set += 4) begin
-      for (int index = set; index < set + 4; index++)
-        for (int way = 0; way < 4; way++)
+    // One way of each set is filled per round, so way_key(w, s) lands in way w outside sets 37 and 38.
+    for (int way = 0; way < 4; way++)
+      for (int set = 0; set < 256; set += 16) begin
+        for (int index = set; index < set + 16; index++)
           lookup(way_key(way, index));
-      wait_quiet("every way");
-    end
+        wait_quiet("every way");
+      end
     for (int set = 0; set < 256; set++)
       for (int way = 0; way < 4; way++)
         hot_line[way_key(way, set)] = 1;
@@ -1470,6 +1523,79 @@ module rmac_tb;
     hot_judged = 0;
     hot_line.delete();
     expect_register(REG_FILLS, installed + 32'd1024, "FILLS_INSTALLED with every way filled");
+
+    // SWEEP CLEARS OVER A FULL CACHE
+    // Way 0 lines of one half of the sets are flushed by range. Only those may be lost,
+    // so a set that drops another line, or keeps a flushed one, shows in either half.
+    for (int half = 0; half < 2; half++) begin
+      flush(1, 8'h60, {34'h4000_0A00, 8'(128 * half)}, {34'h4000_0A00, 8'(128 * half + 127)});
+      wait_flushes_ordered();
+      wait_sweeps_idle();
+      for (int set = 0; set < 256; set++)
+        for (int way = 0; way < 4; way++)
+          if (way != 0 || set / 128 != half)
+            hot_line[way_key(way, set)] = 1;
+      hot_judged = 1;
+      for (int set = 0; set < 256; set++)
+        for (int way = 0; way < 4; way++)
+          if (way != 0 || set / 128 != half)
+            lookup(way_key(way, set));
+      wait_quiet("lines outside the range");
+      hot_judged = 0;
+      hot_line.delete();
+      events = host_events;
+      for (int set = 128 * half; set < 128 * half + 128; set++) begin
+        lookup(way_key(0, set));
+        if (set % 16 == 15)
+          wait_quiet("lines inside the range");
+      end
+      for (int set = 128 * half; set < 128 * half + 128; set++)
+        if (!last_fill_request_event.exists(way_key(0, set)) || last_fill_request_event[way_key(0, set)] <= events)
+          fail($sformatf("set %0d kept its way 0 line after a range flush covering it", set));
+    end
+
+    // PLRU IN EVERY SET
+    // Each set is driven alone to the victim way s % 4, touching its sibling and then the other pair,
+    // and takes one new line. The previous set leaves a different victim, so a PLRU write that lands
+    // in the wrong set replaces another way.
+    fill_delay_min = 2;
+    fill_delay_max = 2;
+    for (int set = 0; set < 256; set++) begin
+      if (set == 37 || set == 38)
+        continue;
+      victim = set % 4;
+      lookup(way_key(victim ^ 1, set));
+      lookup(way_key(victim ^ 2, set));
+      lookup(way_key(victim ^ 3, set));
+      lookup(way_key(4, set));
+      while (!idle())
+        cycles(1);
+    end
+    for (int set = 0; set < 256; set++)
+      for (int way = 0; way < 5; way++)
+        if (set != 37 && set != 38 && way != set % 4)
+          hot_line[way_key(way, set)] = 1;
+    hot_judged = 1;
+    for (int set = 0; set < 256; set++)
+      for (int way = 0; way < 5; way++)
+        if (set != 37 && set != 38 && way != set % 4)
+          lookup(way_key(way, set));
+    wait_quiet("lines the PLRU keeps");
+    hot_judged = 0;
+    hot_line.delete();
+    events = host_events;
+    for (int set = 0; set < 256; set++) begin
+      if (set != 37 && set != 38)
+        lookup(way_key(set % 4, set));
+      if (set % 16 == 15)
+        wait_quiet("lines the PLRU replaces");
+    end
+    for (int set = 0; set < 256; set++)
+      if (set != 37 && set != 38 && (!last_fill_request_event.exists(way_key(set % 4, set))
+                                     || last_fill_request_event[way_key(set % 4, set)] <= events))
+        fail($sformatf("set %0d did not replace way %0d", set, set % 4));
+    fill_delay_min = 2;
+    fill_delay_max = 30;
 
     // range flush over a full cache under a write-through stream
     for (int set = 0; set < 256; set++)
