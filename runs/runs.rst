@@ -73,3 +73,7 @@ Function runs
      - 380c093
      - lines 99.7%, branches 99.2%, mutants 27 of 30 and 15 of 20, eight survivors
      - mutants_1.rst
+   * - mutants in CI
+     - f507d64
+     - 26 of 30 and 17 of 20, seven survivors, six answered by the bench since
+     - mutants_2.rst
