@@ -58,3 +58,12 @@ Gaps left open:
 * The every-set PLRU check skips sets 37 and 38, whose layout the earlier
   replacement-order checks leave unknown; those sets have their own order
   checks.
+
+Run again with the improved bench (``signoff run signoff/rmac.toml --only
+design,bench,mutants`` on the same RTL and the same draw):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 568 s
+           note: survivor 103 (control): rtl/rmac_invalidate.sv:152: u_core_reset.last_n stuck at 1 in 'epoch[i] <= 4'd0', in the logic of u_invalidate.epoch
+   figures: mutants_percent=100.0 control_mutants_percent=95.0

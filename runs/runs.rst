@@ -77,3 +77,7 @@ Function runs
      - f507d64
      - 26 of 30 and 17 of 20, seven survivors, six answered by the bench since
      - mutants_2.rst
+   * - mutants, improved bench
+     - f507d64 (RTL), bench after it
+     - 30 of 30 and 19 of 20, the epoch table's reset survives
+     - mutants_2.rst

@@ -36,9 +36,9 @@ names the record in `runs/` and the commit the figure comes from.
 | static IR drop | within 3% per rail | not run | |
 | setup and hold in both modes, both corners | sign-off | not run | |
 | DRC, LVS, antennas | sign-off | not run | |
-| testbench | all runs pass | 12 of 12 runs pass (seeds 1 to 6 run by hand) | sign-off bench check, f507d64 |
+| testbench | all runs pass | 12 of 12 runs pass (seeds 1 to 6 run by hand) | sign-off bench check, f507d64 RTL with the later bench |
 | coverage | 90% lines and branches | 99.7% lines, 99.2% branches | mutants_1, 380c093 |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 (CI run); survivors listed in mutants_2 | mutants_2, f507d64 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is shown unobservable at the ports | mutants_2, f507d64 RTL with the later bench |
 | protocol models | pass | `make model` passes | protocol models note |
 
 What is open:
