@@ -292,11 +292,12 @@ A case that no run plays is marked as such, and is not counted as covered.
        line, the old data returned, later lookups checked), ``slots``
        (write-through next to a held fill)
    * - ``poisoned_entry_not_joined``
-     - ``slots``, in the check after each slot pair, where a lookup may
-       allocate before the write-through that follows it. No directed case.
+     - ``order`` (directed: a lookup ordered after the write-through must
+       send its own fill request and return the written bytes), and
+       ``slots`` by chance
    * - ``fill_request_after_host_write``
-     - Not yet in the bench. ``order`` holds ``hw_ready`` low only behind a
-       write to another line.
+     - ``order`` (a host write of the line held by ``hw_ready``; no fill
+       request for the line may leave before it)
    * - ``all_waiters_answered``
      - ``tracker`` (64 lookups on 4 lines with fills held), ``slots`` (two
        lookups on each held fill)
@@ -304,8 +305,9 @@ A case that no run plays is marked as such, and is not counted as covered.
      - ``slots`` (lookups repeated during a 256-set range sweep, fills
        returning in 2 to 12 cycles), assertion ``a_unique_tag``
    * - ``epoch_wrap_held``
-     - Not yet in the bench. ``flush`` reaches the bump guard, but the
-       flushed context holds no cached line and no host store.
+     - ``sweep`` (256 cached lines of one context changed behind the cache,
+       then 16 context flushes of that context; every line must return the
+       new data)
    * - ``context_flush_needs_pass``
      - ``flush`` (16 context flushes back to back, each wait checked against
        the worst-case bound)
@@ -319,8 +321,28 @@ A case that no run plays is marked as such, and is not counted as covered.
      - ``slots`` (lookup with held fill data returned from 3 edges before to
        6 edges after it)
    * - ``range_install_after_sweep``
-     - Not yet in the bench. ``slots`` writes to the range's lines only after
-       the range has ended.
+     - Partly: ``sweep`` runs a write-through and lookups of a line while its
+       range is active and checks the lookup after the range ends, but the
+       fill is not timed to fall between two set sweeps.
    * - ``lookup_after_write_accept``
      - ``order`` (lookups of a cached line in every cycle around a
        write-through)
+
+Known gaps in verification
+==========================
+
+* The core reset is applied at a random phase against the core ports (24
+  resets in ``core_reset``), not in every cycle of each transfer. The
+  register crossing is swept cycle by cycle in ``register`` and
+  ``reg_reset``.
+* A random start state before reset is reached only by sign-off's gate-level
+  simulation, which needs the final netlist and has not run. The RTL runs
+  start from the simulator's initial values, ``reg_reset`` after 30 cycles
+  without reset.
+* After each reset the bench checks that an access offered at once is served
+  correctly, not that it is accepted in the first cycle in which the ready
+  output is high.
+* Context 0xEE is left out of the hit checks of ``flush``, because the bench
+  returns every fill of that context with ``fd_err``.
+* The protocol models leave out what their note lists (data of one address
+  only, no resets, no stray fill data, no register port, no livelock check).
