@@ -26,28 +26,66 @@ repair:
 Diagnosis
 ---------
 
-* The tree builder put the 53 clock-gate and spare-flop clock pins on a
-  tree of their own, 3 to 4 buffers deep, while the registers sit 8 to 9
-  deep. Every gated register group therefore gets its clock about five
-  buffer levels early.
-* The clock gates' enables are launched by registers on the deep tree and
-  captured by gates on the shallow one, so all 128 setup misses are
-  clock-gate enable checks in the response and write-through slices
-  (-270 ps).
-* Paths from late registers to early ones fail hold by up to 236 ps. Most
-  are scan shift paths (``scan_en`` is free in the flow's mode), the worst
-  into a spare flop, whose clock pin is also on the shallow tree.
+A first reading blamed a separate shallow tree for the clock gates. A second
+look, with the arrivals measured on copies of the tree before any repair,
+showed otherwise:
+
+* The tree builder sends every clock pin that is not a register's, such as a
+  clock gate's ``CLK``, to its "macros" net on purpose. The 53 sinks left on
+  ``core_clk`` are exactly the 53 clock gates; the registers and all 267
+  spare flops are on ``core_clk_regs``.
+* "Path depth 3 - 4" counts only the buffers to the gate, before the latency
+  balancer adds its delay buffers. Counted from the port, gated registers sit
+  12 to 16 buffers plus the gate deep, ungated ones 16, and their mean
+  arrivals are 724 and 755 ps.
+* The real fault is the spread of the register tree. Arrivals run from 322
+  to 884 ps (563 ps of skew at the slow corner): ungated registers up to
+  856 ps, spare flops up to 884 ps, clock gates at a mean of 558 ps.
+* The 128 setup misses are clock-gate enables launched by late registers
+  (about 777 ps) and captured at gates clocked at about 431 ps.
+* The worst hold miss is a port path: ``scan_in[0]`` to ``spare_220_flop/SI``
+  at -236 ps. The input delay counts from the mean arrival (652 ps) while
+  that flop is clocked at 865 ps, which is also far outside the 55 ps window
+  for registers on port paths.
 * The 20 macro clock pins were hung on register-tree nets whose drivers
   lie 2.6 to 32.4 um away, so the macro part of the plan worked. One data
   macro (``u_data_w0_s0``) is 32 um from its driver.
 
+Variants measured before repair
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner)
+     - as run
+     - ``-no_insertion_delay``
+   * - buffers to ungated registers and spares
+     - 16 and 16 to 18
+     - 12 and 12 to 14
+   * - mean arrival of ungated, gated and spare flops
+     - 755, 724, 794 ps
+     - 611, 814, 650 ps
+   * - setup WNS (violators)
+     - -270 ps (128)
+     - -170 ps (232)
+   * - hold WNS (violators, no margin)
+     - -236 ps (4,087)
+     - -276 ps (2,012)
+
+``-balance_levels`` is obsolete in this OpenROAD (CTS-0132) and changed
+nothing. ``-no_insertion_delay`` leaves the gated groups 200 ps late and was
+rejected. A tree of BUFx12 buffers saved one level; its slacks were not read.
+
 Next steps
 ----------
 
-* Build the gated branches in the register tree and balance them with it
-  (clock gates as sinks of the register tree, with their gated nets listed
-  for the builder), and put the spare flops on the register tree.
-* Then judge hold again before any hold repair; the remaining scan hops
-  between distant flops may need chain reordering rather than buffers.
+* Shorten and flatten the register tree, starting from the BUFx12 tree,
+  and judge it by the same arrival report before any repair.
+* Keep the flops next to ``scan_in`` and ``scan_out`` on early leaves, or
+  reorder the chain ends, so that port paths stay within 55 ps of the mean.
+* Give the clock-gate enables their slack back, by moving the gates to
+  earlier taps after the tree as is done for the macros, or by shortening
+  the enable logic.
 
 No later stage was run. The placement results of run place_3 stand.
