@@ -43,7 +43,10 @@ names the record in `runs/` and the commit the figure comes from.
 
 What is open:
 
-- the clock tree, routing, fill and GDS, and the full `signoff run` on them;
+- the clock tree: the first build (runs/cts_1.rst) spread the register
+  clocks over 322 to 884 ps at SS, and its hold repair stopped at the
+  buffer limit, so the tree must be rebuilt before any later stage;
+- routing, fill and GDS, and the full `signoff run` on them;
   `signoff/pending` will list each miss of that run with its figure;
 - the project's own scan shift simulation through every chain, the
   four-state reset simulation and the clock slew measurement, which are not
