@@ -17,9 +17,10 @@ cells by density, spare clusters in green.
 
 ## Status
 
-**Not signed off.** The design has been taken through placement only. No
-clock tree, routing, GDS or full sign-off run exists yet, so no layout
-figure below is final, and timing is with ideal clocks. The column "run"
+**Not signed off.** The design has been taken through placement. A first
+clock tree was built and its hold repair failed, and no routing, GDS or full
+sign-off run exists yet, so no layout figure below is final, and timing is
+with ideal clocks. The column "run"
 names the record in `runs/` and the commit the figure comes from.
 
 | target | specification | measured | run |
