@@ -1,4 +1,4 @@
-include = ["signoff/rmac.limits.toml"]
+include = ["signoff/rmac.limits.toml", "signoff/rmac_bumps.toml"]
 design = "design.json"
 patience = 4
 
