@@ -77,6 +77,59 @@ Variants measured before repair
 nothing. ``-no_insertion_delay`` leaves the gated groups 200 ps late and was
 rejected. A tree of BUFx12 buffers saved one level; its slacks were not read.
 
+Tree settings measured afterwards
+---------------------------------
+
+A second set of tree builds on copies of the placed database, each judged by
+the same arrival report before repair, ``core_clk`` registers only (ungated,
+gated and spare flops), slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - settings added to the builder's defaults
+     - register arrivals min to max (p5 to p95)
+     - mean ungated / clock gates
+     - setup WNS (violators)
+     - hold WNS (violators)
+   * - none (as run, BUFx24 RVT)
+     - 662 to 884 ps (688 to 777)
+     - 756 / 558 ps
+     - -270 ps (128)
+     - -236 ps (4,087)
+   * - BUFx12 LVT leaves, BUFx24 LVT root
+     - 563 to 773 ps (605 to 664)
+     - 651 / 487 ps
+     - -203 ps (124)
+     - -184 ps (3,879)
+   * - as above, with sinks clustered by 20 within 50 um, buffers every
+       100 um, and clock gates clustered by 4 within 50 um
+     - 491 to 662 ps (504 to 615)
+     - 533 / 406 ps
+     - -188 ps (123)
+     - -207 ps (3,239)
+   * - the same with SLVT buffers
+     - 448 to 620 ps (466 to 524)
+     - 500 / 368 ps
+     - -169 ps (118)
+     - -204 ps (3,050)
+
+* The latency balancer, not the register tree, sets the insertion delay. Its
+  target is the latest clock gate, and the gates' default clusters span about
+  168 um. Clustering the gates within 50 um cut its delay buffers from 36 to
+  23.
+* About 180 ps is spent before the tree starts, on repeaters from the west
+  clock pin to the tree's root at mid-strip. The specification puts the clock
+  pin on the west edge, so that part stays.
+* The remaining worst hold paths are ``scan_in[0]`` into a spare flop
+  (-207 ps) and the write data of one data macro hung on a late leaf
+  (-145 ps). The worst setup paths are still clock-gate enables, whose gates
+  are clocked about 130 ps early. Neither is set by the tree settings.
+* Each variant ran once. Allow about 30 ps between runs. No variant was run
+  through repair. The plan uses RVT clock buffers, so LVT or SLVT ones would
+  change the plan's Vt rule for the tree. The flow still has the builder's
+  defaults.
+
 Next steps
 ----------
 
