@@ -326,7 +326,16 @@ and south into the bands. Macro clock pins hang on the register tree, not on
 a tree of their own. The target is to keep every port register in the bands
 within 55 ps (5% of the period) of the mean arrival of all ``core_clk``
 registers, at every corner, which sign-off's port skew check measures. The
-``reg_clk`` tree is local to the west end. Flops and clock buffers use RVT.
+``reg_clk`` tree is local to the west end. Flops use RVT. Clock buffers use
+SLVT (BUFx12 leaves, a BUFx24 root): measured on the placed database before
+repair, they put the middle 90% of ``core_clk`` register arrivals within
+58 ps of each other, against 111 ps with LVT buffers and the same clustering
+and 89 ps with the stock RVT
+tree (run record "First clock tree", section "Tree settings measured
+afterwards"). Sinks are clustered by 20 within 50 um and clock gates by 4
+within 50 um, with a buffer every 100 um. Macro clock pins hang one buffer
+ahead of the register leaves, so that the macro inputs' 50 ps hold
+requirement is met by the earlier clock instead of delay cells.
 
 Cell and area budget
 --------------------
@@ -474,7 +483,7 @@ Vt mix
 
 Synthesis maps to RVT. Repair may move cells on critical paths to LVT and
 SLVT, mainly in the compare cycle's cone, and SLVT stays at or below 35% of
-cells. Flops and clock buffers stay RVT. The final count is recorded with the
+cells. Flops stay RVT; clock buffers are SLVT (see Clock tree). The final count is recorded with the
 run that measures it.
 
 Power grid and IR drop

@@ -63,8 +63,16 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # REPAIR AND CLOCK TREE
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
+# SLVT BUFx12 leaves and a BUFx24 root, sinks clustered by 20 within 50 um,
+# clock gates by 4 within 50 um, a buffer every 100 um: measured on the
+# placed database, the tightest register arrivals of the settings tried.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL \
+	-sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+	-distance_between_buffers 100 \
+	-macro_clustering_size 4 -macro_clustering_max_diameter 50
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

@@ -1,9 +1,11 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# Each macro clock pin joins the leaf net of the nearest tree buffer that
-# drives ungated core_clk registers or clock gates, so macros and registers
-# share about one insertion delay.
+# Each macro clock pin joins the input net of the tree buffer that drives
+# the nearest leaf of ungated core_clk registers or clock gates. The macros
+# are thus clocked one buffer ahead of the registers: their inputs need
+# 50 ps of hold at every corner, which the earlier clock gives without
+# delay cells, and their read data, which binds setup, starts earlier.
 proc ungated_core_clock {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -30,6 +32,26 @@ proc ungated_core_clock {net} {
     }
   }
   return 0
+}
+
+# The input net of a leaf net's driving buffer, if a tree buffer drives it.
+proc leaf_input {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set input [[$iterm getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set up [$input getNet]
+    foreach driver [$up getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+        return $up
+      }
+    }
+  }
+  return $net
 }
 
 set leaves {}
@@ -68,9 +90,10 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
+  set tap [leaf_input $best]
+  $pin connect $tap
   set distance [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
-  utl::info FLW 913 [format "%s clk on %s, %.1f um from its driver" $name [$best getName] $distance]
+  utl::info FLW 913 [format "%s clk on %s, %.1f um from the leaf driver" $name [$tap getName] $distance]
   if {$distance > 30.0} {
     utl::warn FLW 914 "$name is [format %.0f $distance] um from the nearest register tree buffer."
   }
@@ -85,6 +108,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# Setup first, then hold. The platform bars every xp67 cell, the delay
+# cells among them; hold repair may use the RVT delay cells, which give
+# the most delay for their area. Hold buffers may reach 30% of the
+# instance count: the scan chains and macro inputs need many.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_timing_helper -hold -max_buffer_percent 30
 detailed_placement
 estimate_parasitics -placement

@@ -722,8 +722,11 @@ module rmac_lookup (
   assign store_pop = out_free && !store_empty;
   assign store_push = r_respond && !(out_free && store_empty);
 
+  // The entry at the write pointer is free whenever a response arrives, so it
+  // is loaded on every response and only the pointer waits for the push
+  // decision. The store clock gates then never wait for rsp_ready.
   for (genvar i = 0; i < 5; i++) begin : g_store
-    assign store_load[i] = store_push && store_write_pointer == 3'(i);
+    assign store_load[i] = r_respond && store_write_pointer == 3'(i);
   end
 
   // The slices keep their own copies of the read pointer and the store state.
