@@ -90,7 +90,7 @@ proc spare_segment {index x} {
 # The cells are left FIRM, so legalization moves the logic around them and not the spares.
 proc spare_cluster {x y direction} {
   set number [incr ::spare_count]
-  set tie_net [odb::dbNet_create $::spare_block spare_${number}_tie]
+  set tie_net [odb::dbNet_create $::spare_block spare_${number}_tie_low]
   set index [expr {int(floor(($y - $::spare_core_y0) / $::spare_row_height))}]
   set site [expr {int(round($::spare_site_width * $::spare_dbu))}]
   set target [expr {int(round($x * $::spare_dbu))}]
