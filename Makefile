@@ -85,17 +85,21 @@ model:
 	$(MAKE) -f model/model.mk model
 
 # SIGN-OFF
-# The scan shift simulation, the four-state reset simulation and the clock
-# slew measurement are not written yet, so this target stops after the
-# project's placement-level scripts with an error rather than pass without them.
+# Every check runs even after one fails, and the target fails if any did.
+# The SDC sets no set_max_transition -clock_path, so there is no clock slew
+# limit of the project's own to measure; sign-off judges clock pin slew.
 FINAL := $(RESULTS)/6_final.odb
+FINAL_NETLIST := $(RESULTS)/6_final.v
 
 signoff: final
-	signoff run signoff/rmac.toml --out build/signoff/rmac
-	openroad -python scripts/check_floorplan.py $(FINAL) flow/config.mk
-	openroad -python scripts/check_spares.py $(FINAL)
-	openroad -exit -no_splash -db $(FINAL) scripts/check_vt.tcl
-	@echo "missing own checks: scan shift simulation, four-state reset simulation, clock slew"; exit 1
+	status=0; \
+	signoff run signoff/rmac.toml --out build/signoff/rmac || status=1; \
+	openroad -python scripts/check_floorplan.py $(FINAL) flow/config.mk final || status=1; \
+	openroad -python scripts/check_spares.py $(FINAL) || status=1; \
+	openroad -exit -no_splash -db $(FINAL) scripts/check_vt.tcl || status=1; \
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) --work build/gatesim/scan_shift || status=1; \
+	python3 scripts/reset_x.py $(FINAL_NETLIST) --work build/gatesim/reset_x || status=1; \
+	exit $$status
 
 ci:
 	.ci/run

@@ -346,3 +346,11 @@ Known gaps in verification
   returns every fill of that context with ``fd_err``.
 * The protocol models leave out what their note lists (data of one address
   only, no resets, no stray fill data, no register port, no livelock check).
+* A register-port reset reloads the held address, write flag and write data
+  on every ``reg_clk`` edge while it is asserted, without waiting for the
+  handshake. If both resets overlap so that the core repeats an access just
+  as ``reg_rst_n`` falls, the core can sample held data while it changes, and
+  a CONTROL write could then reach some counters and not others. This is a
+  reset-domain crossing, which the crossings check does not judge, and no
+  bench run places the two resets so. It was found by reading the RTL after
+  the crossing entries were written and is not fixed yet.

@@ -4,11 +4,12 @@ import sys
 
 import odb
 
-if len(sys.argv) != 3:
-    print("usage: openroad -python scripts/check_floorplan.py DATABASE CONFIG")
+if len(sys.argv) not in (3, 4) or sys.argv[3:] not in ([], ["final"]):
+    print("usage: openroad -python scripts/check_floorplan.py DATABASE CONFIG [final]")
     sys.stdout.flush()
     os._exit(2)
 database_path, config_path = sys.argv[1], sys.argv[2]
+final = sys.argv[3:] == ["final"]
 for path in (database_path, config_path):
     if not os.path.isfile(path):
         print(f"FAIL {path} not found")
@@ -51,9 +52,9 @@ die = block.getDieArea()
 macros = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("fakeram")]
 
 # UTILIZATION
-# Standard cells (taps included) and macros over the core, fill left out. The
-# outline holds 46% once the clock tree, timing repair and macro hold buffers
-# are in (12,800 um2 of cells). CI checks the globally placed database, which
+# Standard cells (taps included) and macros over the core, fill and decap cells
+# left out. The outline holds 46% once the clock tree, timing repair and macro
+# hold buffers are in (12,800 um2 of cells). CI checks the globally placed database, which
 # lacks about 1,650 um2 of those, so the plan there is
 # (25,281 + 11,150) / 82,530 = 44%.
 cell_area = 0.0
@@ -63,13 +64,18 @@ for inst in block.getInsts():
     area = microns(master.getWidth()) * microns(master.getHeight())
     if master.isBlock():
         macro_area += area
-    elif not master.getName().startswith("FILLER"):
+    elif not master.getName().startswith(("FILLER", "DECAP")):
         cell_area += area
 core_area = microns(core.dx()) * microns(core.dy())
 utilization = 100.0 * (cell_area + macro_area) / core_area
-report(42.0 <= utilization <= 46.0,
+# The routed database is held to the specification's 46%, within 2 points.
+if final:
+    low, high, plan = 44.0, 48.0, "plan at the final database 46 +/- 2%"
+else:
+    low, high, plan = 42.0, 46.0, "plan at global placement 44 +/- 2%"
+report(low <= utilization <= high,
        f"utilization {utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-       f"core {core_area:.0f} um2, plan at global placement 44 +/- 2%)")
+       f"core {core_area:.0f} um2, {plan})")
 
 # MACROS IN THE CORE
 
