@@ -45,6 +45,20 @@ are not kept.
    * - ``scripts/check_spares.py``
      - 152 spare cells removed between x = 360 and 410 um
      - ``FAIL coverage: worst point (393, 2) is 42.14 um from a spare, 4429 of 77840 points beyond 20 um``
+   * - ``scripts/scan_shift.py``
+     - placed netlist (commit ba58c4e) with the SI pin of stage 398 of chain 5 tied to its own D net
+     - ``FAIL scan flops on no chain: 398 (...)``, ``FAIL chain 5: reaches NOR2x1_ASAP7_75t_R _128183_/Y``
+   * - ``scripts/scan_shift.py``
+     - the same netlist with the test enable of ``u_regs.u_respond_gate`` tied low
+     - ``FAIL clock gate SE pins on scan_en: 54 of 55 (...)``, ``FAIL chain 15: 416 wrong bits, first at cycle 50 1 for 0``
+   * - ``scripts/reset_x.py``
+     - the same netlist with the ``hw_valid`` flop's D tied to its own QN
+     - ``FAIL hw_valid: unknown at 245 edges from core_clk edge 5``
+   * - ``scripts/scan_shift.py``, ``scripts/reset_x.py``
+     - a missing netlist, a truncated one, a cell without a model, ``iverilog`` off the path, a 10 s time-out, a netlist without scan flops,
+       and the older placed netlist whose tie nets and cells shared names
+     - a ``FAIL`` line and exit status 1 in each case (for example ``FAIL reset compile timed out after 10 s``,
+       ``FAIL no model for FOO``, ``FAIL reset compile exited with 11: ... 'spare_100_tie' has already been declared``)
 
 Notes
 -----
@@ -60,3 +74,8 @@ Notes
 * ``check_floorplan.py`` holds utilization at global placement to 42 to 46%,
   the plan's 44% there, because about 1,650 um2 of tree, repair and macro
   hold buffers come later.
+* ``scan_shift.py`` and ``reset_x.py`` simulate without delays. Shift timing
+  and hold are left to sign-off's shift mode, capture is not simulated, and
+  the reset run covers only both resets from power-up with idle inputs; each
+  reset alone and in mid-traffic is the testbench's. ``rsp_err`` is unknown
+  after reset and is counted as payload, qualified by ``rsp_valid``.
