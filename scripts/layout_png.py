@@ -34,7 +34,7 @@ def main():
             macros.append(box)
         elif inst.getName().startswith("spare_"):
             spares.append(box)
-        elif not inst.getMaster().getName().startswith("TAP"):
+        elif not inst.getMaster().getName().startswith(("TAP", "FILLER", "DECAP")):
             x = (box.xMin() + box.xMax()) / 2 * scale
             y = (box.yMin() + box.yMax()) / 2 * scale
             density[int(y) // BIN_PX, int(x) // BIN_PX] += box.getDX() * box.getDY()
