@@ -101,6 +101,72 @@ signoff: final
 	python3 scripts/reset_x.py $(FINAL_NETLIST) --work build/gatesim/reset_x || status=1; \
 	exit $$status
 
+# HAND-OFF VIEWS
+# Each Liberty corner is written in an openroad session of its own, from the
+# functional mode of an SDC without set_driving_cell: with several corners
+# loaded the fast model gets the slow clock-to-output, and a driving cell on
+# the clock port is counted into every arc of the model.
+VIEWS := build/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_FILES := $(addprefix $(VIEWS)/rmac,.gds .lef .v .spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rmac_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/rmac_$(mode).sdc)
+VIEW_RUN = VIEWS_DATABASE=$(CURDIR)/$(FINAL) VIEWS_DIR=$(CURDIR)/$(VIEWS) $(FLOW) run
+
+.PHONY: views
+
+views: final
+	$(MAKE) --no-print-directory $(VIEW_FILES)
+
+$(VIEWS)/rmac.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@.tmp
+	test -s $@.tmp
+	mv $@.tmp $@
+
+# The flow writes its netlist from the final database, without physical-only
+# cells, in the step that writes that database.
+$(VIEWS)/rmac.v: $(RESULTS)/6_final.v $(FINAL)
+	mkdir -p $(VIEWS)
+	test ! $(FINAL) -nt $< || { echo "$< is older than $(FINAL)"; exit 1; }
+	cp $< $@.tmp
+	test -s $@.tmp
+	mv $@.tmp $@
+
+$(VIEWS)/rmac.lef: $(FINAL) scripts/views_lef.tcl
+	mkdir -p $(VIEWS)
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_lef.tcl RUN_LOG_NAME_STEM=views_lef || { rm -f $@; exit 1; }
+
+# The flow's own extraction is taken when it is newer than the final
+# database, as it is after a full run.
+$(VIEWS)/rmac.spef: $(FINAL) scripts/views_spef.tcl
+	mkdir -p $(VIEWS)
+	if [ -s $(RESULTS)/6_final.spef ] && [ ! $(FINAL) -nt $(RESULTS)/6_final.spef ]; then \
+		cp $(RESULTS)/6_final.spef $@; \
+	else \
+		$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_spef.tcl RUN_LOG_NAME_STEM=views_spef; \
+	fi || { rm -f $@; exit 1; }
+	test -s $@
+
+$(VIEWS)/rmac_model.sdc: constraints/rmac.sdc
+	mkdir -p $(VIEWS)
+	grep -q '^set_driving_cell ' $<
+	! grep -q '^set_driving_cell .*\\$$' $<
+	grep -v '^set_driving_cell ' $< >$@.tmp
+	! grep -q 'set_driving_cell' $@.tmp
+	mv $@.tmp $@
+
+$(VIEWS)/rmac_%.lib: $(FINAL) $(VIEWS)/rmac.spef $(VIEWS)/rmac_model.sdc scripts/views_lib.tcl
+	VIEWS_CORNER=$* VIEWS_SPEF=$(CURDIR)/$(VIEWS)/rmac.spef VIEWS_SDC=$(CURDIR)/$(VIEWS)/rmac_model.sdc \
+		SIGNOFF_MODE=func $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_lib.tcl \
+		RUN_LOG_NAME_STEM=views_lib_$* || { rm -f $@; exit 1; }
+
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/rmac_$(mode).sdc): $(VIEWS)/rmac_%.sdc: \
+		$(FINAL) $(VIEWS)/rmac.spef constraints/rmac.sdc scripts/views_sdc.tcl
+	VIEWS_SPEF=$(CURDIR)/$(VIEWS)/rmac.spef VIEWS_SDC=$(CURDIR)/constraints/rmac.sdc SIGNOFF_MODE=$* \
+		$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* || { rm -f $@; exit 1; }
+
 ci:
 	.ci/run
 
