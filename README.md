@@ -17,43 +17,41 @@ cells by density, spare clusters in green.
 
 ## Status
 
-**Not signed off.** The design has been taken through placement. A first
-clock tree was built and its hold repair failed, and no routing, GDS or full
-sign-off run exists yet, so no layout figure below is final, and timing is
-with ideal clocks. The column "run"
-names the record in `runs/` and the commit the figure comes from.
+**Not signed off.** The first full pass (runs/full_pass_1.rst) built the
+clock tree, repaired timing and routed globally with no overflow; its
+detailed routing and the full `signoff run` are not finished. Until they
+are, no layout figure below is final. The column "run" names the record in
+`runs/` and the commit the figure comes from.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at SS (constrained at 1110 ps) | WNS -1.1 ps, TNS -1.5 ps at placement after setup repair, ideal clocks (bar for this stage: -55 ps) | place_3, f507d64 |
+| core clock | 900 MHz at SS (constrained at 1110 ps) | after global routing with the clock tree built: WNS -159.5 ps on `scan_out[14]` alone; hold -219.8 ps on spare flops' scan inputs | full_pass_1, ba58c4e |
 | register clock | 100 MHz, asynchronous | met at placement (crossings under their 1111 ps bounds) | place_3, f507d64 |
-| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | sign-off bench check (workload run), f507d64 |
-| hit latency | at most 6 cycles | 5 cycles | sign-off bench check (workload run), f507d64 |
+| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | sign-off bench check (workload run), ba58c4e |
+| hit latency | at most 6 cycles | 5 cycles | sign-off bench check (workload run), ba58c4e |
 | cells | about 50,000 (ceiling 100,000) | 67,216 logic cells at a tracker depth of 24, the nearest accepted depth | place_3 synthesis, trial_synthesis |
-| utilization | 46% | 43.8% at global placement (44% planned there) | place_3 |
-| SLVT share | at most 35% of cells | 3.4% at placement | place_3 |
-| spare cells | 2% of cell area, every point within 20 um | 2.39%, worst point 19.45 um, at placement | place_3 |
-| routing layers | signals on M1 to M7 | set in the flow; not routed yet | |
+| utilization | 46% | 43.8% at global placement (44% planned there) | full_pass_1, ba58c4e |
+| SLVT share | at most 35% of cells | 3.5% at global placement | CI, f8cc17c |
+| spare cells | 2% of cell area, every point within 20 um | 2.41%, worst point 19.1 um, at placement | full_pass_1, ba58c4e |
+| routing layers | signals on M1 to M7 | global routing on M2 to M7, no overflow | full_pass_1, ba58c4e |
 | static IR drop | within 3% per rail | not run | |
 | setup and hold in both modes, both corners | sign-off | not run | |
 | DRC, LVS, antennas | sign-off | not run | |
-| testbench | all runs pass | 12 of 12 runs pass (seeds 1 to 6 run by hand) | sign-off bench check, f507d64 RTL with the later bench |
+| testbench | all runs pass | 12 of 12 runs pass | sign-off bench check, ba58c4e |
 | coverage | 90% lines and branches | 99.7% lines, 99.2% branches | mutants_1, 380c093 |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is shown unobservable at the ports | mutants_2, f507d64 RTL with the later bench |
 | protocol models | pass | `make model` passes | protocol models note |
 
 What is open:
 
-- the clock tree: the first build (runs/cts_1.rst) spread the register
-  clocks over 322 to 884 ps at SS, and its hold repair stopped at the
-  buffer limit, so the tree must be rebuilt before any later stage;
-- routing, fill and GDS, and the full `signoff run` on them;
-  `signoff/pending` will list each miss of that run with its figure;
-- the project's own scan shift simulation through every chain, the
-  four-state reset simulation and the clock slew measurement, which are not
-  written yet (`make signoff` stops with an error at that point);
-- the hand-off views (LEF, Liberty, SPEF, SDC by mode) and the revision A1
-  metal-only change.
+- detailed routing, fill and GDS of the first full pass, and the full
+  `signoff run` on them; `signoff/pending` will list each miss of that run
+  with its figure;
+- the clock tree: a late branch of the register tree and the lone spare
+  flops are clocked up to 380 ps after the mean, which leaves the setup miss
+  on `scan_out[14]` and the hold misses on spare flops;
+- the hand-off views (`make views`) have only been tried on a globally
+  routed database, and the revision A1 metal-only change is not started.
 
 ## Layout of the repository
 
@@ -88,4 +86,7 @@ through global placement, the placement checks of `scripts/`, and
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final` (each stage is kept while its inputs' content is
-unchanged), `make model` (protocol models, outside CI), `make signoff`.
+unchanged), `make model` (protocol models, outside CI), `make signoff`
+(the layout, the full `signoff run`, and the project's own scripts: final
+utilization, spare coverage, Vt mix, a scan shift simulation through every
+chain and a four-state reset simulation), `make views` (hand-off views).
