@@ -76,6 +76,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt.tcl
+# The first routed pass was down to 2 markers within 8 iterations and spent
+# the rest of its 64 on them, so the router stops after 24.
+export DETAILED_ROUTE_END_ITERATION = 24
+
 # REPORTS
 # scan_en is free in the flow and gates clocks, which stalls the stock
 # report_checks -from, so the stock metrics are skipped.

@@ -74,6 +74,10 @@ for {set slice 0} {$slice < 4} {incr slice} {
 
 # TAG MACROS
 # Two columns of two face an inner channel in the middle of the control region.
+# The lowest pins of a tag macro sit 0.048 um above its edge, closer to an
+# abutting macro's M4 obstruction than the spacing rule allows, so the two
+# macros of a column stand one grid step apart.
+set tag_gap $y_grid
 set tag_pair_x [expr {$control_x + ($control_width - 2 * $tag_width - $channel) / 2}]
 foreach way {0 1 2 3} {
   if {$way < 2} {
@@ -83,6 +87,6 @@ foreach way {0 1 2 3} {
     set x [expr {$tag_pair_x + $tag_width + $channel}]
     set orient R0
   }
-  set y [expr {$macro_y + ($way % 2) * $tag_height}]
+  set y [expr {$macro_y + ($way % 2) * ($tag_height + $tag_gap)}]
   place_macro -macro_name [[dict get $tags $way] getName] -location [list $x $y] -orientation $orient
 }

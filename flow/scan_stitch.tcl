@@ -114,11 +114,12 @@ lappend chains $register_order
 
 # CHAIN ENDS
 # A chain that starts or ends on a synchronizer's first stage puts a port beside the
-# crossing, which the crossing check rejects. Such an end trades places with the nearest
-# flop that is neither a first stage nor drives a port.
+# crossing, which the crossing check rejects. A spare flop at an end puts a register
+# on a port path, held to the port skew bar, far from the logic. Such an end trades
+# places with the nearest flop that is neither of these nor drives a port.
 proc scan_end_ok {entry} {
   set inst [lindex $entry 0]
-  if {[string match *stage1* [$inst getName]]} {
+  if {[string match *stage1* [$inst getName]] || [string match spare_* [$inst getName]]} {
     return 0
   }
   set net [[$inst findITerm QN] getNet]
