@@ -4,9 +4,9 @@ First full pass
 ``make signoff CORES=8`` from a clean clone of ba58c4e, with the tie net
 names of 7b2b899 and the crossing entries of bba11af taken in before the
 stages that read them ran. The flow went through synthesis, placement, the
-clock tree, global and detailed routing on M2 to M7. This record covers the
-stages up to global routing; the sign-off run follows once the layout is
-finished.
+clock tree, global and detailed routing on M2 to M7, fill and the final
+report. The routed layout was then lost before sign-off read it (see the
+last section), so this pass has no sign-off verdict.
 
 Clock tree
 ----------
@@ -63,3 +63,82 @@ repair took 33 minutes of the 46-minute stage.
 
    M2  21.69%   M3  26.06%   M4  11.96%   M5  7.57%   M6  10.17%   M7  0.14%
    [INFO GRT-0018] Total wirelength: 937856 um
+
+Detailed routing
+----------------
+
+Detailed routing on 8 threads took 3 hours 32 minutes and 38 GB of memory,
+and ended with 2 markers:
+
+.. code-block:: text
+
+   iteration   0: 30,660 markers (M2 eolKeepOut 11,154, M2 Recheck 5,027, M2 Short 2,798)
+   iteration   1:  4,079
+   iteration   2:  2,953
+   iteration   3:     79
+   iteration   7:      2, unchanged to iteration 64
+   violation type: Metal Spacing
+     srcs: inst:u_lookup.u_tag_w0.u_macro net:u_lookup.u_tag_w1.read_data\[0\]
+     bbox = (279.4160, 74.4000) - (279.4400, 74.4480) on Layer M4
+   (and the same between u_tag_w2 and u_tag_w3 at x = 299.44)
+
+The first three iterations took 2.5 hours, most of it on M2 end-of-line
+keep-outs at cell pins. The two markers are the same fault twice: the tag
+macros of a column abut, and a macro's lowest pin (``rd_out[0]``) is 0.048
+um above its bottom edge, too close to the macro below. The wire length
+was 794,568 um. The final report's static analysis, fed over all top
+straps, read 1.37% of drop on the last net it printed (``VSS``); sign-off's
+drop at the bump sites was not reached.
+
+On the globally routed netlist, which detailed routing does not change,
+sign-off's structure (7 of 7) and crossings (7 of 7, 3,404 crossings, all
+listed) passed. Its equivalence and RTL checks were stopped after a few
+minutes, because together with the router they took the machine to its
+47 GB of memory.
+
+The layout was lost
+-------------------
+
+To run the scan shift and reset simulations, which were finished while the
+flow ran, the recipe of ``make signoff`` was stopped once the final stage
+was done, the clone was brought to d5fa387 and ``make signoff`` was started
+again. Its stage check then cleared placement and every stage after it:
+
+.. code-block:: text
+
+   stage synth: inputs unchanged, kept
+   stage floorplan: inputs unchanged, kept
+   stage place: inputs changed or never built, cleared 18 files
+
+``scripts/stages.py`` records a stage with the inputs it saw at the check
+that started the run, because files may change while a stage runs. The
+corrected ``flow/spares.tcl`` had been copied into the clone after that
+check and before placement read it, so placement was built from it while
+its record named the old file. The tool did what it is meant to do. The
+lesson is for the run: a checkout's inputs are never changed while its
+flow runs; a change goes into a new commit and a new run.
+
+Changes for the next pass
+-------------------------
+
+Commit 773ca7a carries what this pass showed, each from its own finding
+above:
+
+* the stacked tag macros stand one grid step (2.16 um) apart, which removes
+  the cause of both routing markers;
+* a spare flop at a chain end trades places with the nearest flop, so no
+  port sits on a spare flop;
+* global routing leaves half of M2 free, and the router stops after 24
+  iterations instead of 64.
+
+The late register-tree branch and the lone spare flops are not solved by
+these; they are the first item of timing closure.
+
+What was not run
+----------------
+
+The full ``signoff run``, the project's own scripts on a final netlist
+(scan shift, four-state reset, final utilization, spare coverage, Vt mix),
+IR drop at the bump sites, DRC, LVS, gate-level simulation and timing at
+the slow, typical and fast corners. No pending list is written, since no
+run has said what fails.

@@ -58,6 +58,16 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - -
      - cts_1.rst
+   * - full pass 1
+     - ba58c4e (RTL and flow), 7b2b899 (tie names)
+     - detailed routing, 2 router markers; the layout was cleared before sign-off
+     - -159.5 (``scan_out[14]``, after global routing)
+     - -159.5
+     - -219.8 (spare scan inputs, after global routing)
+     - 0
+     - 2 router markers (M4, stacked tag macros)
+     - -
+     - full_pass_1.rst
 
 Function runs
 -------------

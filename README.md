@@ -18,10 +18,12 @@ cells by density, spare clusters in green.
 ## Status
 
 **Not signed off.** The first full pass (runs/full_pass_1.rst) built the
-clock tree, repaired timing and routed globally with no overflow; its
-detailed routing and the full `signoff run` are not finished. Until they
-are, no layout figure below is final. The column "run" names the record in
-`runs/` and the commit the figure comes from.
+clock tree, routed globally with no overflow and routed in detail to 2
+markers, but its routed layout was cleared by the stage check before the
+full `signoff run` read it, so no sign-off verdict exists yet and no layout
+figure below is final. A second pass with the fixes that the first one
+called for is under way. The column "run" names the record in `runs/` and
+the commit the figure comes from.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -33,7 +35,7 @@ are, no layout figure below is final. The column "run" names the record in
 | utilization | 46% | 43.8% at global placement (44% planned there) | full_pass_1, ba58c4e |
 | SLVT share | at most 35% of cells | 3.5% at global placement | CI, f8cc17c |
 | spare cells | 2% of cell area, every point within 20 um | 2.41%, worst point 19.1 um, at placement | full_pass_1, ba58c4e |
-| routing layers | signals on M1 to M7 | global routing on M2 to M7, no overflow | full_pass_1, ba58c4e |
+| routing layers | signals on M1 to M7 | routed on M2 to M7: no global-routing overflow, 2 router markers (M4, stacked tag macros, fixed in 773ca7a) | full_pass_1, ba58c4e |
 | static IR drop | within 3% per rail | not run | |
 | setup and hold in both modes, both corners | sign-off | not run | |
 | DRC, LVS, antennas | sign-off | not run | |
@@ -44,12 +46,12 @@ are, no layout figure below is final. The column "run" names the record in
 
 What is open:
 
-- detailed routing, fill and GDS of the first full pass, and the full
-  `signoff run` on them; `signoff/pending` will list each miss of that run
-  with its figure;
+- the full `signoff run` on a routed layout, and the project's own scripts
+  on its netlist; `signoff/pending` will list each miss of that run with its
+  figure;
 - the clock tree: a late branch of the register tree and the lone spare
-  flops are clocked up to 380 ps after the mean, which leaves the setup miss
-  on `scan_out[14]` and the hold misses on spare flops;
+  flops are clocked up to 380 ps after the mean, which leaves hold misses on
+  spare flops and, before 773ca7a, a setup miss on `scan_out[14]`;
 - the hand-off views (`make views`) have only been tried on a globally
   routed database, and the revision A1 metal-only change is not started.
 
