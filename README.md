@@ -33,7 +33,7 @@ the commit the figure comes from.
 | hit latency | at most 6 cycles | 5 cycles | sign-off bench check (workload run), ba58c4e |
 | cells | about 50,000 (ceiling 100,000) | 67,216 logic cells at a tracker depth of 24, the nearest accepted depth | place_3 synthesis, trial_synthesis |
 | utilization | 46% | 43.8% at global placement (44% planned there) | full_pass_1, ba58c4e |
-| SLVT share | at most 35% of cells | 3.5% at global placement | CI, f8cc17c |
+| SLVT share | at most 35% of cells | 3.5% at global placement | CI, bc7524e |
 | spare cells | 2% of cell area, every point within 20 um | 2.41%, worst point 19.1 um, at placement | full_pass_1, ba58c4e |
 | routing layers | signals on M1 to M7 | routed on M2 to M7: no global-routing overflow, 2 router markers (M4, stacked tag macros, fixed in 773ca7a) | full_pass_1, ba58c4e |
 | static IR drop | within 3% per rail | not run | |
