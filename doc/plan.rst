@@ -274,9 +274,12 @@ vertical. They are placed in two mirrored pairs a slice, each pair with its
 pin edges facing one channel, and the channel holds the slice's way mux,
 merge logic and macro drivers. The backs of neighbouring pairs abut, across
 slice boundaries too, so no sliver of rows is left between macros. The four
-tag macros sit in the control region in two columns of two (2 x 42 = 84 um
-high), pin edges facing a channel of their own, with the tracker beside them
-to keep the compare's fan-out short.
+tag macros sit in the control region in two columns of two (2 x 42 um and a
+gap of 2.16 um, one step of the row and M4 grid), pin edges facing a channel
+of their own, with the tracker beside them to keep the compare's fan-out
+short. The gap is there because a macro's lowest pin lies 0.048 um above its
+edge: with the two macros of a column abutted, that pin broke M4 spacing to
+the macro below (run record "First full pass", section "Detailed routing").
 
 The macros are centred in height, which leaves bands of about
 (143.6 - 84) / 2 = 29.8 um above and below. The fill data and host write registers sit in the
