@@ -231,7 +231,11 @@ specification.
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
 clocks at 100 MHz). There are 16 scan chains. Chain 15 holds the ``reg_clk``
 domain and chains 0 to 14 the ``core_clk`` domain, spare flops included. Clock
-gates take ``scan_en`` on their test enable.
+gates take ``scan_en`` on their test enable. The chains are stitched by
+location after global placement. No chain starts or ends on a
+synchronizer's first stage, which would put a port beside a crossing, or on
+a spare flop, which would put a port register far from the logic and off the
+register tree's mean arrival.
 
 Floorplan
 =========
