@@ -68,6 +68,16 @@ of standard cells. A dash marks a figure the run did not reach.
      - 2 router markers (M4, stacked tag macros)
      - -
      - full_pass_1.rst
+   * - full pass 2
+     - 773ca7a
+     - global routing (in progress)
+     - +0.2 (after global routing)
+     - 0
+     - -206.1 before hold repair (spare scan inputs)
+     - 0
+     - -
+     - 12,317 (after the clock tree)
+     - full_pass_2.rst
 
 Function runs
 -------------

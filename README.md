@@ -22,17 +22,18 @@ clock tree, routed globally with no overflow and routed in detail to 2
 markers, but its routed layout was cleared by the stage check before the
 full `signoff run` read it, so no sign-off verdict exists yet and no layout
 figure below is final. A second pass with the fixes that the first one
-called for is under way. The column "run" names the record in `runs/` and
+called for (runs/full_pass_2.rst) has met setup through global routing
+and is under way. The column "run" names the record in `runs/` and
 the commit the figure comes from.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at SS (constrained at 1110 ps) | after global routing with the clock tree built: WNS -159.5 ps on `scan_out[14]` alone; hold -219.8 ps on spare flops' scan inputs | full_pass_1, ba58c4e |
+| core clock | 900 MHz at SS (constrained at 1110 ps) | after global routing with the clock tree built: setup WNS +0.2 ps; hold -206 ps on spare flops' scan inputs before its repair (the flow's estimate, not sign-off's) | full_pass_2, 773ca7a |
 | register clock | 100 MHz, asynchronous | met at placement (crossings under their 1111 ps bounds) | place_3, f507d64 |
 | hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | sign-off bench check (workload run), ba58c4e |
 | hit latency | at most 6 cycles | 5 cycles | sign-off bench check (workload run), ba58c4e |
 | cells | about 50,000 (ceiling 100,000) | 67,216 logic cells at a tracker depth of 24, the nearest accepted depth | place_3 synthesis, trial_synthesis |
-| utilization | 46% | 43.8% at global placement (44% planned there) | full_pass_1, ba58c4e |
+| utilization | 46% | 45.6% after the clock tree and its repair; 43.7% at global placement (44% planned there) | full_pass_2, 773ca7a |
 | SLVT share | at most 35% of cells | 3.5% at global placement | CI, bc7524e |
 | spare cells | 2% of cell area, every point within 20 um | 2.41%, worst point 19.1 um, at placement | full_pass_1, ba58c4e |
 | routing layers | signals on M1 to M7 | routed on M2 to M7: no global-routing overflow, 2 router markers (M4, stacked tag macros, fixed in 773ca7a) | full_pass_1, ba58c4e |
@@ -51,7 +52,7 @@ What is open:
   figure;
 - the clock tree: a late branch of the register tree and the lone spare
   flops are clocked up to 380 ps after the mean, which leaves hold misses on
-  spare flops and, before 773ca7a, a setup miss on `scan_out[14]`;
+  the spare flops' scan inputs that repair does not clear;
 - the hand-off views (`make views`) have only been tried on a globally
   routed database, and the revision A1 metal-only change is not started.
 
