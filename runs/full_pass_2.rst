@@ -51,6 +51,11 @@ No overflow. With half of M2 held back, its demand fell from 351,690 to
       final  | ... |    0.184 | ... |   0 | u_data_w1_s3.u_macro/wd_in[47]
    [INFO RSZ-0046] Found 782 endpoints with hold violations.
            0 | ... | -206.079 | -17069.781 | spare_202_flop/SI
+       final | ... | -121.321 |  -2825.629 | spare_60_flop/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
 
-Setup is met at global routing too. Hold repair was still running when
-this record was written.
+Setup is met at global routing too. Hold repair brought the worst miss from
+-206.1 to -121.3 ps (TNS -2.8 ns), all on spare flops' scan inputs, and
+stopped there. These are the flow's estimates at the flow's corners, not
+sign-off's. Detailed routing started at 08:15 and was cut off by the end
+of the working session; it resumes from the saved global-routing stage.

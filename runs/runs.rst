@@ -70,10 +70,10 @@ of standard cells. A dash marks a figure the run did not reach.
      - full_pass_1.rst
    * - full pass 2
      - 773ca7a
-     - global routing (in progress)
+     - global routing; detailed routing started, not finished
      - +0.2 (after global routing)
      - 0
-     - -206.1 before hold repair (spare scan inputs)
+     - -121.3 after hold repair (spare scan inputs)
      - 0
      - -
      - 12,317 (after the clock tree)

@@ -28,7 +28,7 @@ the commit the figure comes from.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at SS (constrained at 1110 ps) | after global routing with the clock tree built: setup WNS +0.2 ps; hold -206 ps on spare flops' scan inputs before its repair (the flow's estimate, not sign-off's) | full_pass_2, 773ca7a |
+| core clock | 900 MHz at SS (constrained at 1110 ps) | after global routing with the clock tree built: setup WNS +0.2 ps; hold -121.3 ps on spare flops' scan inputs after repair (the flow's estimate, not sign-off's) | full_pass_2, 773ca7a |
 | register clock | 100 MHz, asynchronous | met at placement (crossings under their 1111 ps bounds) | place_3, f507d64 |
 | hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | sign-off bench check (workload run), ba58c4e |
 | hit latency | at most 6 cycles | 5 cycles | sign-off bench check (workload run), ba58c4e |
