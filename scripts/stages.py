@@ -19,11 +19,14 @@ STAGES = [
     ("6", "final", ["flow/final*.tcl", "flow/*"]),
 ]
 
+UNNUMBERED = {"synth": ["clock_period.txt", "mem.json"]}
 
-def digest(files, previous):
+
+def digest(files, previous, root):
     hashed = hashlib.sha256(previous.encode())
     for path in files:
-        hashed.update(str(path).encode())
+        # The name counts from the checkout, which may lie anywhere.
+        hashed.update(str(path.relative_to(root)).encode())
         hashed.update(path.read_bytes())
     return hashed.hexdigest()
 
@@ -46,7 +49,7 @@ def main():
     previous = ""
     expected = {}
     for (number, name, _), files in zip(STAGES, stage_files(root)):
-        previous = digest(files, previous)
+        previous = digest(files, previous, root)
         expected[name] = (number, previous)
 
     # A stage is recorded with the inputs seen at the check, since the files
@@ -69,6 +72,9 @@ def main():
         saved = stamp.read_text().strip() if stamp.exists() else None
         stale = stale or saved != expected[name][1]
         outputs = [path for folder in folders if folder.is_dir() for path in sorted(folder.glob(f"{number}_*"))]
+        # The flow derives these from the SDC and the netlist without a stage
+        # number; older than the SDC, they would make it rebuild synthesis.
+        outputs = [folders[0] / extra for extra in UNNUMBERED.get(name, []) if (folders[0] / extra).exists()] + outputs
         if stale:
             stamp.unlink(missing_ok=True)
             for path in outputs:
