@@ -340,9 +340,14 @@ repair, they put the middle 90% of ``core_clk`` register arrivals within
 and 89 ps with the stock RVT
 tree (run record "First clock tree", section "Tree settings measured
 afterwards"). Sinks are clustered by 20 within 50 um and clock gates by 4
-within 50 um, with a buffer every 100 um. Macro clock pins hang one buffer
-ahead of the register leaves, so that the macro inputs' 50 ps hold
-requirement is met by the earlier clock instead of delay cells.
+within 50 um, with a buffer every 100 um. Each macro clock pin gets an SLVT
+BUFx12 of its own, placed at the driver of the nearest register leaf and fed
+from that driver's input net, so that the macro is clocked a little before
+the registers beside it and the tree net above gains only one buffer input
+where it already runs. Joined straight to that net instead, a macro drew it
+out to the macro: four data macros were then clocked 177 to 302 ps after the
+register mean, and the leaves on those nets late with them (run record
+"Macro clock buffers").
 
 Cell and area budget
 --------------------

@@ -1,11 +1,15 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# Each macro clock pin joins the input net of the tree buffer that drives
-# the nearest leaf of ungated core_clk registers or clock gates. The macros
-# are thus clocked one buffer ahead of the registers: their inputs need
-# 50 ps of hold at every corner, which the earlier clock gives without
-# delay cells, and their read data, which binds setup, starts earlier.
+# Each macro clock pin gets a buffer of its own beside the tree buffer that
+# drives the nearest leaf of ungated core_clk registers or clock gates, fed
+# from that buffer's input net. The upstream tree net thus gains only one
+# buffer input at a point it already reaches, and the macro, with one
+# light load on its buffer, is clocked a little before the registers of the
+# leaf beside it. A macro pin joined straight to an upstream tree net drew
+# that net out to the macro: in the second full pass four data macros were
+# so clocked up to 784 ps, against about 500 ps for the registers, and the
+# leaves on those nets late with them.
 proc ungated_core_clock {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -76,6 +80,11 @@ if {[llength $leaves] == 0} {
   utl::error FLW 912 "No tree buffer drives ungated core_clk registers."
 }
 
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+if {$macro_buffer eq "NULL"} {
+  utl::error FLW 915 "BUFx12_ASAP7_75t_SL not found."
+}
+set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry name old_net
   set pin [[$block findInst $name] findITerm clk]
@@ -86,18 +95,29 @@ foreach entry $::sram_clock_pins {
     lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  set tap [leaf_input $best]
-  $pin connect $tap
+  lassign $best leaf_net leaf_x leaf_y
+  set tap [leaf_input $leaf_net]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$count]
+  set out [odb::dbNet_create $block clknet_macro_$count]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $out
+  $pin connect $out
+  $buffer setLocation [expr {int($leaf_x)}] [expr {int($leaf_y)}]
+  $buffer setPlacementStatus PLACED
+  incr count
   set distance [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
-  utl::info FLW 913 [format "%s clk on %s, %.1f um from the leaf driver" $name [$tap getName] $distance]
-  if {$distance > 30.0} {
+  utl::info FLW 913 [format "%s clk on %s from %s, %.1f um from it" $name [$out getName] [$tap getName] $distance]
+  if {$distance > 60.0} {
     utl::warn FLW 914 "$name is [format %.0f $distance] um from the nearest register tree buffer."
   }
 }
+global_connect
+detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again with the tree built, so that every port delay counts

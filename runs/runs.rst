@@ -78,6 +78,16 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - 12,317 (after the clock tree)
      - full_pass_2.rst
+   * - macro clock buffers (clock tree and global routing from pass 2's placement)
+     - 773ca7a with the change to ``flow/post_cts.tcl`` that landed with the record
+     - global routing
+     - +0.5 (after global routing)
+     - 0
+     - +15.0 after hold repair (the flow's margin)
+     - 0
+     - -
+     - 12,177 (after global routing)
+     - macro_clock_1.rst
 
 Function runs
 -------------
