@@ -83,6 +83,24 @@ the second pass. Utilization by ``scripts/check_floorplan.py`` on the new
 ``5_1_grt.odb`` is 45.4% (12,177 um2 of cells). The figures are the flow's
 estimates at the flow's corners, not sign-off's.
 
+Port registers
+--------------
+
+A probe of the new ``5_1_grt.odb`` with one corner loaded at a time
+(functional mode, global-route parasitics) took as port registers those
+that a timed path from a data input reaches or that start a timed path to
+an output, clocks, resets and scan ports left out. This is an estimate of
+what sign-off's port skew check judges, not that check:
+
+.. code-block:: text
+
+   corner slow: registers 11707 mean 500.8; port registers 2596, from -37.1 to +102.0 of the mean; 5 beyond 55 ps
+   corner fast: registers 11707 mean 340.5; port registers 2596, from -29.0 to +86.8 of the mean; 4 beyond 55 ps
+
+The registers beyond 55 ps are ``u_slice_s3.read_pointer[0..2]``,
+``u_slice_s3.out_from_store`` and, at the slow corner,
+``u_lookup.ev_write_through``.
+
 What is left
 ------------
 
