@@ -412,6 +412,11 @@ buffer estimate and is confirmed only on the routed layout.
 Timing budgets
 ==============
 
+The block is flat: there are no hardened partitions and no timing models
+inside it, so sign-off's timing of ``rmac`` is the flat timing of the whole
+netlist with its extracted parasitics, in each mode at each corner. The
+block's own timing views (``make views``) are for the level above.
+
 Compare cycle
 -------------
 
