@@ -45,6 +45,11 @@ are not kept.
    * - ``scripts/check_spares.py``
      - 152 spare cells removed between x = 360 and 410 um
      - ``FAIL coverage: worst point (393, 2) is 42.14 um from a spare, 4429 of 77840 points beyond 20 um``
+   * - ``scripts/check_spares.py``
+     - final database of the second full pass (773ca7a) with the 19 spare clusters ``spare_0`` to ``spare_19`` removed
+       (152 cells); the real final database passes at 2.08% once fill and decap cells are left out of the area
+     - ``FAIL spare area 241.3 um2 is 1.94% of 12447 um2 of cells (2% wanted)``, ``FAIL coverage: ... 1300 of 82800 points
+       beyond 20 um``, exit status 1
    * - ``scripts/scan_shift.py``
      - placed netlist (commit ba58c4e) with the SI pin of stage 398 of chain 5 tied to its own D net
      - ``FAIL scan flops on no chain: 398 (...)``, ``FAIL chain 5: reaches NOR2x1_ASAP7_75t_R _128183_/Y``

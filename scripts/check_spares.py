@@ -59,11 +59,14 @@ report(nearest[worst] <= 20.0,
        f"from a spare, {beyond} of {len(points)} points beyond 20 um")
 
 # AREA
+# Fill and decap cells are left out, as in the utilization of
+# scripts/check_floorplan.py: on the final database they hold three times the
+# area of the logic.
 cell_area = 0.0
 spare_area = 0.0
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or master.getName().startswith("FILLER"):
+    if master.isBlock() or master.getName().startswith(("FILLER", "DECAP")):
         continue
     area = master.getWidth() * master.getHeight() / dbu / dbu
     cell_area += area
