@@ -207,8 +207,31 @@ proc scan_prune {net} {
   }
 }
 
+# Each scan port gets a buffer of its own, as the functional ports have from
+# the flow's port buffering. That step runs before the chains exist, when the
+# scan inputs have no load and the scan outputs a constant driver, so without
+# this the chains would meet the ports with no buffer between.
+proc scan_port_buffer {block net name port_name} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  if {$master eq "NULL"} {
+    error "scan stitch: BUFx2_ASAP7_75t_R not found"
+  }
+  set port [$block findBTerm $port_name]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set inst [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_out]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $out
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $out
+}
+
 for {set k 0} {$k < 16} {incr k} {
-  set previous [scan_port_net $block scan_in\[$k\]]
+  set previous [scan_port_buffer $block [scan_port_net $block scan_in\[$k\]] scan_in_${k}_buffer scan_in\[$k\]]
   set index 0
   foreach entry [lindex $chains $k] {
     set inst [lindex $entry 0]
@@ -229,8 +252,11 @@ for {set k 0} {$k < 16} {incr k} {
     $port disconnect
     scan_prune $old_net
   }
+  set last $previous
+  set previous [scan_port_buffer $block $last scan_out_${k}_buffer scan_out\[$k\]]
   $port connect $previous
 }
+global_connect
 
 # REPORT
 # Every SDFH stage inverts (QN), so scan_out[k] shows scan_in[k] from L cycles earlier,
