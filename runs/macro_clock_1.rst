@@ -78,6 +78,21 @@ The flow's repair:
    global route, macro buffers: 0 overflow, 933,164 um; setup +0.479 ps; hold -16.5 -> +15.0 ps (TNS 0)
    5_1_grt                         1570           3334
 
+Setup in these lines is the flow's report after setup repair, which runs
+before hold repair. Read after hold repair, by a probe of each
+``5_1_grt.odb`` with the slow corner alone (``func`` mode, global-route
+parasitics):
+
+.. code-block:: text
+
+   second pass:   worst slack max -235.4   tns max -5418.1   worst u_data_w2_s0.u_macro/wd_in[8]
+   macro buffers: worst slack max  -21.7   tns max   -29.7   2 endpoints: u_merge_s3.u_wt_gate.u_icg/ENA,
+                                                             u_slice_s3.u_fill_gate.u_icg/ENA (-7.9)
+
+The second pass's setup misses at the macro write inputs, which sign-off
+read at -284.7 ps (full_pass_2.rst), are gone; two clock-gate enables
+remain 21.7 and 7.9 ps short.
+
 The global-route step took 26 minutes at 4 threads, against 42.5 at 8 in
 the second pass. Utilization by ``scripts/check_floorplan.py`` on the new
 ``5_1_grt.odb`` is 45.4% (12,177 um2 of cells). The figures are the flow's

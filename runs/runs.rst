@@ -70,19 +70,19 @@ of standard cells. A dash marks a figure the run did not reach.
      - full_pass_1.rst
    * - full pass 2
      - 773ca7a
-     - global routing; detailed routing started, not finished
-     - +0.2 (after global routing)
+     - sign-off: SIGNOFF FAIL (slack, clocks, electrical, record)
+     - -284.7 at sign-off (func, SS); +0.2 in the flow's report at global routing, taken before hold repair
+     - -13,700 at sign-off
+     - -52.6 at sign-off (func, FF); -121.3 in the flow after hold repair at global routing
      - 0
-     - -121.3 after hold repair (spare scan inputs)
-     - 0
-     - -
-     - 12,317 (after the clock tree)
+     - 0 router markers; 0 from sign-off's deck on 174 of 870 windows
+     - 12,465 (final, fill and decaps left out)
      - full_pass_2.rst
    * - macro clock buffers (clock tree and global routing from pass 2's placement)
      - 773ca7a with the change to ``flow/post_cts.tcl`` that landed with the record
      - global routing
-     - +0.5 (after global routing)
-     - 0
+     - -21.7 (probe after hold repair at global routing, slow corner)
+     - -29.7
      - +15.0 after hold repair (the flow's margin)
      - 0
      - -
