@@ -226,3 +226,22 @@ hold repair, so its last setup figure (+0.2 ps) hid what hold repair
 then cost. Read after hold repair, the globally routed database misses
 setup by 235.4 ps on the same path that sign-off reads at -284.7 ps with
 extracted parasitics. Setup is to be judged after hold repair from now on.
+
+Hand-off views
+--------------
+
+The view files of ``make views`` were then made in the same clone from its
+final database (each file target in turn, since ``views`` itself first
+runs the flow's final stage): GDS, LEF (578.88 x 147.96 um, 2,635 pins),
+netlist, SPEF (the flow's own extraction), Liberty at each corner in an
+openroad session of its own, and an SDC for each mode. Each Liberty file
+has the 2,635 pins, and the clock-to-output of ``rsp_valid`` at the
+smallest load and slew falls from corner to corner as it should:
+
+.. code-block:: text
+
+   slow     rsp_valid from core_clk cell_rise first row 593.74823,598.02625,605.73193,...
+   typical  rsp_valid from core_clk cell_rise first row 449.70728,452.48499,457.53851,...
+   fast     rsp_valid from core_clk cell_rise first row 373.73956,375.73917,379.27576,...
+
+The views are not committed and no sign-off check reads them yet.

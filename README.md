@@ -66,8 +66,9 @@ What is open, by class (runs/full_pass_2.rst, "Violations by class"):
 - clock pin slew at TT on leaf `clknet_leaf_18_core_clk_regs`, and the
   port skew of `u_slice_s3.read_pointer[1]`, whose causes are not yet
   traced;
-- the hand-off views (`make views`) have only been tried on a globally
-  routed database, and the revision A1 metal-only change is not started.
+- the hand-off views (`make views`) were made once from the second pass's
+  final database and are not yet judged by a sign-off check; the revision
+  A1 metal-only change is not started.
 
 ## Layout of the repository
 
