@@ -135,8 +135,12 @@ markers in 18 rules that stock blocks also break are not judged), rtl,
 routing (0 opens, shorts or rule violations on 91,448 nets), exceptions,
 constrained, sdc and goals (57.66 GB/s of hits, 5 cycles).
 
-The ``record`` check erred because no figures had been recorded; a second
-run on the same layout with ``--record`` wrote ``runs/signoff.csv``.
+The ``record`` check erred because no figures had been recorded. A second
+run on the same layout, ``signoff run signoff/rmac.toml --record`` (2,964
+s), wrote ``runs/signoff.csv``, which is committed as that command wrote
+it. It gave the same verdict on the other checks, and every figure of its
+report equals the first run's but the RTL simulation time (3.85 s against
+3.99 s).
 
 The project's own scripts in ``make signoff``:
 
