@@ -88,6 +88,16 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - 12,177 (after global routing)
      - macro_clock_1.rst
+   * - full pass 3
+     - 17ef04b
+     - global routing; detailed routing and sign-off to follow
+     - -19.2 (probe after hold repair at global routing, slow corner)
+     - -39.0
+     - +2.9 (probe at the fast corner); +15.0 in the flow after hold repair
+     - 0
+     - -
+     - 12,157 (after global routing)
+     - full_pass_3.rst
 
 Function runs
 -------------
