@@ -25,8 +25,11 @@ electrical, record`. Every miss is a row of `signoff/pending`. The
 recorded from a second run on the same layout (`runs/signoff.csv`). Fixes
 for three of the five classes of miss have landed since and are not yet
 routed: a clock buffer for each macro (runs/macro_clock_1.rst) and a
-buffer on each scan port. The column "run" names the record in `runs/`
-and the commit the figure comes from.
+buffer on each scan port. A third pass with both (runs/full_pass_3.rst,
+17ef04b) has reached global routing, where the flow's estimate after hold
+repair is -19.2 ps of setup at two scan outputs and hold is met; its
+detailed routing and sign-off are still to run. The column "run" names
+the record in `runs/` and the commit the figure comes from.
 
 | target | specification | measured | run |
 |---|---|---|---|
