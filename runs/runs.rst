@@ -123,7 +123,7 @@ Function runs
      - mutants_2.rst
    * - CI from a clean clone (``HOME`` empty, ``.ci/run``)
      - 64be581, again at 0fdd347, f8cc17c, bc7524e, 4ca874f and f5924e4
-     - passed both times in about 25 minutes: lock not applicable outside the project's
+     - passed each time in about 25 minutes: lock not applicable outside the project's
        workspace, design, bench, mutants, flow to global placement, placed
        checks, early sign-off (exceptions, constrained, sdc, placement)
      - check_scripts.rst
