@@ -49,5 +49,6 @@ at a time, ``func`` mode, global-route parasitics):
 
 Utilization by ``scripts/check_floorplan.py`` on this database is 45.4%
 (12,157 um2 of cells). The figures are the flow's estimates, not
-sign-off's; the two scan outputs now cross from the chain's last flop to
-a buffer at the port and miss their output budget in this estimate.
+sign-off's. The two scan outputs miss their output budget in this
+estimate; they now end on a buffer of their own at the port, and their
+paths have not yet been read.
