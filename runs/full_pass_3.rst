@@ -49,6 +49,10 @@ at a time, ``func`` mode, global-route parasitics):
 
 Utilization by ``scripts/check_floorplan.py`` on this database is 45.4%
 (12,157 um2 of cells). The figures are the flow's estimates, not
-sign-off's. The two scan outputs miss their output budget in this
-estimate; they now end on a buffer of their own at the port, and their
-paths have not yet been read.
+sign-off's. The worst path, read at the slow corner, starts at chain 12's
+last flop, ``u_slice_s2.g_store[2].line[86]``, which lies far from its
+port: ten wire buffers take 523 ps from its output to
+``scan_out_12_buffer``, which adds 44 ps, against an output budget that
+leaves 1116.6 ps. The chain's end is chosen by location among ordinary
+registers, not by its distance to the port; in the second pass the same
+port had 0.6 ps to spare after the tree, without a port buffer.
