@@ -50,7 +50,7 @@ final: route
 # Under make -j3 the sign-off groups run beside synthesis, and the checks of
 # the placed database beside each other. Mutants are in the list because the
 # testbench passes.
-SIGNOFF_CI_CHECKS = lock,design,bench,mutants
+SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 PLACED := $(RESULTS)/3_3_place_gp.odb
 
 check: check_signoff check_placed check_early check_floorplan check_vt

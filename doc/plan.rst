@@ -405,9 +405,11 @@ the sum above with about 4% of margin for hold repair with a real tree:
 (25,281 + 12,800) / 0.46 = 82,800 um2, which at 4:1 on the row and track grid
 gives a core of 574.56 x 143.64 um (82,530 um2, 46.1%). The slices keep their
 106.88 um pitch, so all the extra width goes to the control region, which
-grows from 104 to 123 um. The floorplan hook derives the outline from these
-figures and the netlist's macro area. The final utilization rests on the hold
-buffer estimate and is confirmed only on the routed layout.
+grows from 104 to 123 um. The floorplan hook sets this outline as fixed
+figures (die 578.88 x 147.96 um, 85,652 um2, within the specification's
+85,700 um2) and no longer derives it from a cell-area budget, so that a change
+in the netlist cannot move it. The final utilization rests on the hold buffer
+estimate and is confirmed only on the routed layout.
 
 Timing budgets
 ==============

@@ -101,17 +101,6 @@ set core_box [$block getCoreArea]
 set core_order [scan_serpentine $core_flops $core_box]
 set register_order [scan_serpentine $register_flops $core_box]
 
-# SPLIT INTO CHAINS
-set core_chains 15
-set chains {}
-set total [llength $core_order]
-for {set k 0} {$k < $core_chains} {incr k} {
-  set first [expr {($k * $total) / $core_chains}]
-  set last [expr {(($k + 1) * $total) / $core_chains - 1}]
-  lappend chains [lrange $core_order $first $last]
-}
-lappend chains $register_order
-
 # CHAIN ENDS
 # A chain that starts or ends on a synchronizer's first stage puts a port beside the
 # crossing, which the crossing check rejects. A spare flop at an end puts a register
@@ -140,6 +129,66 @@ proc scan_fix_end {chain position step} {
   }
   error "scan stitch: no flop can end a chain"
 }
+
+# CHAIN TAILS
+# Every scan port is on the west edge, while the chains are cut from a
+# serpentine that runs the length of the strip. In func mode a chain's last
+# flop drives its scan_out port against the port budget, so each chain ends
+# on the flop nearest its scan_out port, taken out of the serpentine; the
+# long hop to it is then a flop-to-flop path, timed only in shift mode at the
+# 10 ns shift period. In the third full pass chain 12 ended 523 ps of wire
+# buffers from its port, and scan_out[12] missed setup in func.
+proc scan_port_xy {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: port $name is missing"
+  }
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Takes the flop nearest the port out of the order; returns the order and the flop.
+proc scan_take_tail {order port_xy} {
+  lassign $port_xy px py
+  set best -1
+  set best_distance 1e18
+  set index 0
+  foreach entry $order {
+    lassign $entry inst x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance && [scan_end_ok $entry]} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "scan stitch: no flop can end a chain"
+  }
+  return [list [lreplace $order $best $best] [lindex $order $best] $best_distance]
+}
+
+set core_chains 15
+set tails {}
+for {set k 0} {$k < $core_chains} {incr k} {
+  lassign [scan_take_tail $core_order [scan_port_xy $block scan_out\[$k\]]] core_order tail distance
+  lappend tails $tail
+  puts [format "scan stitch: chain %2d ends on %s, %.1f um from scan_out\[%d\]" $k [[lindex $tail 0] getName] $distance $k]
+}
+lassign [scan_take_tail $register_order [scan_port_xy $block scan_out\[15\]]] register_order tail distance
+lappend tails $tail
+puts [format "scan stitch: chain 15 ends on %s, %.1f um from scan_out\[15\]" [[lindex $tail 0] getName] $distance]
+
+# SPLIT INTO CHAINS
+set chains {}
+set total [llength $core_order]
+for {set k 0} {$k < $core_chains} {incr k} {
+  set first [expr {($k * $total) / $core_chains}]
+  set last [expr {(($k + 1) * $total) / $core_chains - 1}]
+  lappend chains [concat [lrange $core_order $first $last] [list [lindex $tails $k]]]
+}
+lappend chains [concat $register_order [list [lindex $tails 15]]]
 
 set fixed {}
 foreach chain $chains {

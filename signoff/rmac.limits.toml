@@ -115,3 +115,7 @@ min = 57.6
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6                        # port to port, as the RMA engine's pipeline expects
+
+[[goal]]
+figure = "die_area_um2"
+max = 85700                    # the 4:1 outline at 46% utilization, 578.88 x 147.96 um
