@@ -9,7 +9,7 @@ FLOW := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(CORES)
 STAGES := python3 scripts/stages.py
 
-.PHONY: all synth floorplan global_place place cts route final signoff test ci model clean \
+.PHONY: all synth floorplan global_place place cts route eco final signoff test ci model clean \
 	check check_signoff check_placed check_early check_floorplan check_vt
 
 all: final
@@ -42,7 +42,24 @@ route: cts
 	$(FLOW) route
 	$(STAGES) record $(WORK) route
 
-final: route
+# The ECO on the routed database (flow/eco.tcl) runs once for each routed
+# database and each version of its script: scripts/stages.py clears its stamp
+# and output when either changes. Its database takes the place of the flow's
+# routed one, which the final stage reads.
+ECO_DATABASE := $(RESULTS)/5_4_eco.odb
+
+eco: route
+	if [ -f $(WORK)/stamps/eco.sha ] && [ -s $(ECO_DATABASE) ]; then \
+		echo "stage eco: kept"; \
+	else \
+		rm -f $(ECO_DATABASE) && \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		test -s $(ECO_DATABASE) && \
+		cp $(ECO_DATABASE) $(RESULTS)/5_route.odb; \
+	fi
+	$(STAGES) record $(WORK) eco
+
+final: eco
 	$(FLOW) finish
 	$(STAGES) record $(WORK) final
 

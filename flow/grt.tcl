@@ -4,3 +4,12 @@
 # three iterations took 2.5 hours. Global routing therefore leaves half of M2
 # free, which moves wires to M3 and above, where 70% or more is unused.
 set_global_routing_layer_adjustment M2 0.5
+
+# SLEW AND CAPACITANCE MARGINS
+# The flow's repair after global routing aims 20% inside the slew and
+# capacitance limits. Without a margin, the third full pass's routed wires
+# left 43 to 50 pins per corner over the 320 ps slew limit (a select net of
+# about 120 loads at up to 360 ps, scan hops from spare flops at up to
+# 409 ps), which global-route estimates had put inside it.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20

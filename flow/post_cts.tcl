@@ -127,6 +127,18 @@ source $::env(RMAC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# FAR SINKS AND PORT REGISTERS
+# Sinks far from their leaf buffer and port registers clocked far from the
+# mean move to a nearby leaf clocked near the mean, or get a buffer of their
+# own (flow/cts_sinks.tcl); the SDC is read again for the new mean.
+source [file join [file dirname [file normalize [info script]]] cts_sinks.tcl]
+clock_rehome cts
+global_connect
+detailed_placement
+source $::env(RMAC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # REPAIR
 # Setup first, then hold. The platform bars every xp67 cell, the delay
 # cells among them; hold repair may use the RVT delay cells, which give

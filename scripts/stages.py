@@ -16,10 +16,13 @@ STAGES = [
                     "flow/scan_stitch.tcl"]),
     ("4", "cts", ["flow/*cts*.tcl"]),
     ("5", "route", ["flow/route*.tcl", "flow/grt*.tcl", "flow/antenna*.tcl"]),
+    # The ECO on the routed database writes 5_4_eco.odb and puts it in the
+    # place of the flow's 5_route.odb, which the final stage reads.
+    ("5_4", "eco", ["flow/eco*.tcl"]),
     ("6", "final", ["flow/final*.tcl", "flow/*"]),
 ]
 
-UNNUMBERED = {"synth": ["clock_period.txt", "mem.json"]}
+UNNUMBERED = {"synth": ["clock_period.txt", "mem.json"], "eco": ["5_route.odb"]}
 
 
 def digest(files, previous, root):
@@ -72,8 +75,10 @@ def main():
         saved = stamp.read_text().strip() if stamp.exists() else None
         stale = stale or saved != expected[name][1]
         outputs = [path for folder in folders if folder.is_dir() for path in sorted(folder.glob(f"{number}_*"))]
-        # The flow derives these from the SDC and the netlist without a stage
-        # number; older than the SDC, they would make it rebuild synthesis.
+        # Outputs without the stage's number: the flow derives the synthesis
+        # ones from the SDC and the netlist (older than the SDC, they would
+        # make it rebuild synthesis), and the ECO writes the flow's routed
+        # database, which the flow copies again once it is cleared.
         outputs = [folders[0] / extra for extra in UNNUMBERED.get(name, []) if (folders[0] / extra).exists()] + outputs
         if stale:
             stamp.unlink(missing_ok=True)

@@ -1,0 +1,283 @@
+# Clock sinks far from their leaf, and port registers clocked far from the
+# mean register arrival, move to a nearby leaf or get a buffer of their own.
+# Used after the clock tree is built (flow/post_cts.tcl) and again on the
+# routed database (flow/eco.tcl).
+# CLOCK SINKS
+# The tree builder gathers the sparse sinks that its clusters leave over,
+# most of them spare flops, into leaves up to 145 um across. In the third
+# full pass those leaves drove 80 ps of clock slew at TT (60 allowed) and
+# were clocked 80 to 110 ps after the mean register arrival, and one port
+# register, u_lookup.ev_write_through, sat on one of them, 77 ps from the
+# mean at SS (55.5 allowed). Such sinks move to the nearest leaf of the same
+# ungated clock that is clocked near the mean: a sink far from its own leaf
+# buffer, and a port register clocked far from the mean.
+set ::clock_far_sink 30.0
+set ::clock_near_leaf 45.0
+set ::clock_port_window 35.0
+set ::clock_leaf_window 25.0
+set ::clock_leaf_sinks 24
+
+# True when the net is reached from the core_clk port through buffers alone.
+proc clock_ungated_core_clock {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {[$bterm getName] eq "core_clk"}]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CLKBUF|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+set ::clock_sink_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+
+# The input net of a leaf's buffer.
+proc clock_leaf_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $net
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+
+# Registers on port paths, traced through combinational cells: those that
+# capture from a data input and those that launch to an output.
+proc clock_port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set seen [dict create]
+  set front {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {core_clk reg_clk core_rst_n reg_rst_n scan_en}
+        && [$bterm getNet] ne "NULL"} {
+      lappend front [$bterm getNet]
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          dict set registers [$inst getName] 1
+        } elseif {![regexp {^(ICG|fakeram|TIE)} $master]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+              lappend next [$out getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set seen [dict create]
+  set front {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      lappend front [$bterm getNet]
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          dict set registers [$inst getName] 1
+        } elseif {![regexp {^(ICG|fakeram|TIE)} $master]} {
+          foreach in [$inst getITerms] {
+            if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+              lappend next [$in getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $registers
+}
+
+proc clock_rehome {prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  set port_registers [clock_port_registers]
+
+  # Registers and leaves of core_clk
+  set sum 0.0
+  set count 0
+  set leaves [dict create]
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set arrival [clock_arrival $inst]
+    if {![string is double -strict $arrival] || $arrival > 1e6} {
+      continue
+    }
+    set name [$net getName]
+    if {[string match *reg_clk* $name]} {
+      continue
+    }
+    if {![dict exists $leaves $name]} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      set ungated [expr {$driver ne "NULL" && [clock_ungated_core_clock $net]}]
+      set xy {0 0}
+      if {$ungated} {
+        lassign [$driver getAvgXY] found x y
+        set xy [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+      dict set leaves $name [dict create net $net ungated $ungated xy $xy sum 0.0 count 0]
+    }
+    dict set leaves $name sum [expr {[dict get $leaves $name sum] + $arrival}]
+    dict set leaves $name count [expr {[dict get $leaves $name count] + 1}]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    lappend sinks [list $inst $name $arrival]
+  }
+  set mean [expr {$sum / max(1, $count)}]
+
+  # Leaves that can take a sink: ungated, clocked near the mean, not full.
+  set targets {}
+  dict for {name leaf} $leaves {
+    if {![dict get $leaf ungated]} {
+      continue
+    }
+    set leaf_mean [expr {[dict get $leaf sum] / [dict get $leaf count]}]
+    if {abs($leaf_mean - $mean) <= $::clock_leaf_window && [dict get $leaf count] < $::clock_leaf_sinks} {
+      lappend targets $name
+    }
+  }
+
+  set moved 0
+  set buffered 0
+  set touched [dict create]
+  foreach sink $sinks {
+    lassign $sink inst name arrival
+    set leaf [dict get $leaves $name]
+    if {![dict get $leaf ungated]} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set ix [expr {$ix / double($dbu)}]
+    set iy [expr {$iy / double($dbu)}]
+    lassign [dict get $leaf xy] lx ly
+    set own [expr {abs($ix - $lx) + abs($iy - $ly)}]
+    set port [dict exists $port_registers [$inst getName]]
+    set off [expr {$port && abs($arrival - $mean) > $::clock_port_window}]
+    if {$own <= $::clock_far_sink && !$off} {
+      continue
+    }
+    set best {}
+    set best_distance 1e18
+    set nearest {}
+    set nearest_distance 1e18
+    foreach target $targets {
+      if {$target eq $name} {
+        continue
+      }
+      lassign [dict get $leaves $target xy] tx ty
+      set distance [expr {abs($ix - $tx) + abs($iy - $ty)}]
+      if {$distance < $nearest_distance} {
+        set nearest $target
+        set nearest_distance $distance
+      }
+      if {[dict get $leaves $target count] < $::clock_leaf_sinks && $distance < $best_distance} {
+        set best $target
+        set best_distance $distance
+      }
+    }
+    set clock [$inst findITerm CLK]
+    set tag [expr {$port ? ", port register" : ""}]
+    if {$best ne "" && $best_distance <= $::clock_near_leaf && ($off || $best_distance < $own)} {
+      # A leaf nearby takes the sink.
+      $clock disconnect
+      $clock connect [dict get $leaves $best net]
+      dict set leaves $best count [expr {[dict get $leaves $best count] + 1}]
+      dict set touched $name 1
+      dict set touched $best 1
+      incr moved
+      utl::info FLW 955 [format "Clock sinks: %s from %s (%.1f um, %.0f ps%s) to %s (%.1f um)" [$inst getName] $name $own \
+        $arrival $tag $best $best_distance]
+    } elseif {$nearest ne "" && ($off || $own > $::clock_near_leaf)} {
+      # No leaf is near enough: the sink gets a buffer of its own beside it,
+      # fed from the input net of the nearest leaf buffer that is clocked
+      # near the mean, like the macros' clock buffers.
+      set tap [clock_leaf_input [dict get $leaves $nearest net]]
+      set buffer [odb::dbInst_create $block $::clock_sink_buffer clkbuf_${prefix}_$buffered]
+      set out [odb::dbNet_create $block clknet_${prefix}_$buffered]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $tap
+      [$buffer findITerm Y] connect $out
+      $clock disconnect
+      $clock connect $out
+      $buffer setLocation [expr {int($ix * $dbu)}] [expr {int($iy * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      dict set touched $name 1
+      incr buffered
+      utl::info FLW 957 [format "Clock sinks: %s from %s (%.1f um, %.0f ps%s) to its own buffer on %s, the input of %s (%.1f um)" \
+        [$inst getName] $name $own $arrival $tag [$tap getName] $nearest $nearest_distance]
+    } elseif {$off} {
+      utl::warn FLW 958 [format "Clock sinks: port register %s stays %.0f ps from the mean" [$inst getName] [expr {$arrival - $mean}]]
+    }
+  }
+  utl::info FLW 956 [format "Clock sinks: %d port registers, mean register arrival %.1f ps, %d leaves can take sinks, %d sinks moved, %d given a buffer" \
+    [dict size $port_registers] $mean [llength $targets] $moved $buffered]
+  set nets {}
+  foreach name [dict keys $touched] {
+    lappend nets [dict get $leaves $name net]
+  }
+  return $nets
+}
+

@@ -1,0 +1,189 @@
+# ECO ON THE ROUTED DATABASE
+# The last setup and hold misses are repaired on the detail-routed database
+# with parasitics extracted from its wires, the new and changed cells are
+# legalized with every other cell locked, only the nets that touch them lose
+# their wires, and the router connects them again. The result replaces the
+# flow's routed database, which the final stage reads.
+#
+# Timing is read in the flow's mode of the SDC (scan_en free, so shift paths
+# are held too), at the slow and fast corners, once before and once after the
+# ECO, from extracted parasitics both times.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+# Port budgets count from the mean register arrival of the built tree.
+set ::clock_tree_built 1
+source $::env(RMAC_SDC)
+set_propagated_clock [all_clocks]
+
+# Margins: repair aims this far beyond zero, for the difference between this
+# extraction and sign-off's.
+set eco_setup_margin 20
+set eco_hold_margin 12
+set eco_spef $::env(RESULTS_DIR)/5_4_eco.spef
+source [file join [file dirname [file normalize [info script]]] cts_sinks.tcl]
+
+proc eco_extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::eco_spef
+  read_spef $::eco_spef
+}
+
+proc eco_slack {corner kind} {
+  return [format %.1f [sta::worst_slack -$kind -corner $corner]]
+}
+
+proc eco_count {corner kind} {
+  set count 0
+  set delay [expr {$kind eq "max" ? "max" : "min"}]
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    incr count
+  }
+  return $count
+}
+
+proc eco_report {label} {
+  foreach corner {slow fast} {
+    utl::info FLW 950 [format "ECO %s %s: setup %s ps (%d endpoints below 0), hold %s ps (%d endpoints below 0)" \
+      $label $corner [eco_slack $corner max] [eco_count $corner max] [eco_slack $corner min] [eco_count $corner min]]
+  }
+  report_checks -path_delay max -corner slow -group_path_count 10 -format end -digits 1
+  report_checks -path_delay min -corner fast -group_path_count 10 -format end -digits 1
+}
+
+
+eco_extract
+eco_report before
+
+# CELLS BEFORE
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# REPAIR
+# Slew and capacitance first, with a margin: the flow's repairs judge them
+# on placement and global-route estimates, and the third full pass's routed
+# wires then left 0.33 to 0.41 ns at some inputs against the 0.32 ns limit
+# (a select net of about 120 loads, scan hops from spare flops). Then setup
+# and hold. No pin swaps and no buffer removal, so every connection that
+# changes belongs to a new or resized cell.
+# The spare cells are kept as placed, for the metal-only revision: a spare
+# flop whose scan output is slow gets a buffer on its net instead of a
+# larger size.
+set spares [get_cells spare_*]
+set_dont_touch $spares
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+set rehomed [clock_rehome eco]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+# Hold repair stops (RSZ-3009) where it would buffer a dont-touch cell's
+# output, so the spares are free for timing repair and any resize of one is
+# undone after it.
+unset_dont_touch $spares
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning \
+  -max_buffer_percent 2 -verbose
+
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name] && [dict exists $before $name]} {
+    set master [lindex [dict get $before $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr restored
+    }
+  }
+}
+utl::info FLW 953 "ECO: $restored resized spare cells given back their size."
+
+# LEGALIZE
+# Cells that kept their master stay where they are; new and resized cells
+# are legalized around them.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $before $name] master location status
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend changed $inst
+  } elseif {$status in {PLACED}} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location status
+    if {[$inst getPlacementStatus] eq "LOCKED" && $status eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+check_placement -verbose
+
+set added 0
+set resized 0
+foreach inst $changed {
+  if {[dict exists $before [$inst getName]]} {
+    incr resized
+  } else {
+    incr added
+  }
+}
+
+# Every signal net on a new or resized cell is routed again, and every
+# clock leaf that lost or gained a sink.
+set rerouted [dict create]
+foreach net $rehomed {
+  dict set rerouted [$net getName] $net
+}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set rerouted [$net getName] $net
+  }
+}
+foreach net [dict values $rerouted] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 951 "ECO: $added cells added, $resized resized, [dict size $rerouted] nets to route again."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ROUTE
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  utl::error FLW 952 "ECO: nets are left unrouted."
+}
+
+# FILL
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+global_connect
+
+eco_extract
+eco_report after
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
