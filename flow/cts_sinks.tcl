@@ -1,5 +1,5 @@
 # Clock sinks far from their leaf, and port registers clocked far from the
-# mean register arrival, move to a nearby leaf or get a buffer of their own.
+# mean register arrival, move to a nearby leaf clocked near the mean.
 # Used after the clock tree is built (flow/post_cts.tcl) and again on the
 # routed database (flow/eco.tcl).
 # CLOCK SINKS
@@ -16,6 +16,8 @@ set ::clock_near_leaf 45.0
 set ::clock_port_window 35.0
 set ::clock_leaf_window 25.0
 set ::clock_leaf_sinks 24
+set ::clock_sink_window 60.0
+set ::clock_port_reach 90.0
 
 # True when the net is reached from the core_clk port through buffers alone.
 proc clock_ungated_core_clock {net} {
@@ -44,18 +46,6 @@ proc clock_ungated_core_clock {net} {
     }
   }
   return 0
-}
-
-set ::clock_sink_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-
-# The input net of a leaf's buffer.
-proc clock_leaf_input {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  return $net
 }
 
 proc clock_arrival {inst} {
@@ -137,7 +127,10 @@ proc clock_port_registers {} {
   return $registers
 }
 
-proc clock_rehome {prefix} {
+# With dry set, nothing changes: the count of sinks that the sign-off
+# check could fail is returned, a port register more than 45 ps from the
+# mean or a sink more than 50 um from its leaf buffer.
+proc clock_rehome {prefix {dry 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -188,20 +181,24 @@ proc clock_rehome {prefix} {
   }
   set mean [expr {$sum / max(1, $count)}]
 
-  # Leaves that can take a sink: ungated, clocked near the mean, not full.
+  # Leaves that can take a sink: ungated and not full. A port register
+  # takes a leaf clocked within clock_leaf_window of the mean, up to
+  # clock_port_reach away; any other sink a leaf within clock_sink_window,
+  # nearer than its own and within clock_near_leaf.
   set targets {}
   dict for {name leaf} $leaves {
     if {![dict get $leaf ungated]} {
       continue
     }
     set leaf_mean [expr {[dict get $leaf sum] / [dict get $leaf count]}]
-    if {abs($leaf_mean - $mean) <= $::clock_leaf_window && [dict get $leaf count] < $::clock_leaf_sinks} {
+    dict set leaves $name offset [expr {abs($leaf_mean - $mean)}]
+    if {abs($leaf_mean - $mean) <= $::clock_sink_window && [dict get $leaf count] < $::clock_leaf_sinks} {
       lappend targets $name
     }
   }
 
   set moved 0
-  set buffered 0
+  set flagged 0
   set touched [dict create]
   foreach sink $sinks {
     lassign $sink inst name arrival
@@ -216,32 +213,36 @@ proc clock_rehome {prefix} {
     set own [expr {abs($ix - $lx) + abs($iy - $ly)}]
     set port [dict exists $port_registers [$inst getName]]
     set off [expr {$port && abs($arrival - $mean) > $::clock_port_window}]
+    if {$dry} {
+      if {($port && abs($arrival - $mean) > 45.0) || $own > 50.0} {
+        incr flagged
+        utl::info FLW 959 [format "Clock sinks: %s on %s, %.1f um from its leaf buffer, %.0f ps from the mean%s" \
+          [$inst getName] $name $own [expr {$arrival - $mean}] [expr {$port ? ", port register" : ""}]]
+      }
+      continue
+    }
     if {$own <= $::clock_far_sink && !$off} {
       continue
     }
     set best {}
     set best_distance 1e18
-    set nearest {}
-    set nearest_distance 1e18
+    set window [expr {$off ? $::clock_leaf_window : $::clock_sink_window}]
+    set reach [expr {$off ? $::clock_port_reach : min($::clock_near_leaf, $own)}]
     foreach target $targets {
-      if {$target eq $name} {
+      if {$target eq $name || [dict get $leaves $target count] >= $::clock_leaf_sinks
+          || [dict get $leaves $target offset] > $window} {
         continue
       }
       lassign [dict get $leaves $target xy] tx ty
       set distance [expr {abs($ix - $tx) + abs($iy - $ty)}]
-      if {$distance < $nearest_distance} {
-        set nearest $target
-        set nearest_distance $distance
-      }
-      if {[dict get $leaves $target count] < $::clock_leaf_sinks && $distance < $best_distance} {
+      if {$distance < $best_distance} {
         set best $target
         set best_distance $distance
       }
     }
-    set clock [$inst findITerm CLK]
     set tag [expr {$port ? ", port register" : ""}]
-    if {$best ne "" && $best_distance <= $::clock_near_leaf && ($off || $best_distance < $own)} {
-      # A leaf nearby takes the sink.
+    if {$best ne "" && $best_distance < $reach} {
+      set clock [$inst findITerm CLK]
       $clock disconnect
       $clock connect [dict get $leaves $best net]
       dict set leaves $best count [expr {[dict get $leaves $best count] + 1}]
@@ -250,30 +251,15 @@ proc clock_rehome {prefix} {
       incr moved
       utl::info FLW 955 [format "Clock sinks: %s from %s (%.1f um, %.0f ps%s) to %s (%.1f um)" [$inst getName] $name $own \
         $arrival $tag $best $best_distance]
-    } elseif {$nearest ne "" && ($off || $own > $::clock_near_leaf)} {
-      # No leaf is near enough: the sink gets a buffer of its own beside it,
-      # fed from the input net of the nearest leaf buffer that is clocked
-      # near the mean, like the macros' clock buffers.
-      set tap [clock_leaf_input [dict get $leaves $nearest net]]
-      set buffer [odb::dbInst_create $block $::clock_sink_buffer clkbuf_${prefix}_$buffered]
-      set out [odb::dbNet_create $block clknet_${prefix}_$buffered]
-      $out setSigType CLOCK
-      [$buffer findITerm A] connect $tap
-      [$buffer findITerm Y] connect $out
-      $clock disconnect
-      $clock connect $out
-      $buffer setLocation [expr {int($ix * $dbu)}] [expr {int($iy * $dbu)}]
-      $buffer setPlacementStatus PLACED
-      dict set touched $name 1
-      incr buffered
-      utl::info FLW 957 [format "Clock sinks: %s from %s (%.1f um, %.0f ps%s) to its own buffer on %s, the input of %s (%.1f um)" \
-        [$inst getName] $name $own $arrival $tag [$tap getName] $nearest $nearest_distance]
     } elseif {$off} {
       utl::warn FLW 958 [format "Clock sinks: port register %s stays %.0f ps from the mean" [$inst getName] [expr {$arrival - $mean}]]
     }
   }
-  utl::info FLW 956 [format "Clock sinks: %d port registers, mean register arrival %.1f ps, %d leaves can take sinks, %d sinks moved, %d given a buffer" \
-    [dict size $port_registers] $mean [llength $targets] $moved $buffered]
+  utl::info FLW 956 [format "Clock sinks: %d port registers, mean register arrival %.1f ps, %d leaves can take sinks, %d sinks moved" \
+    [dict size $port_registers] $mean [llength $targets] $moved]
+  if {$dry} {
+    return $flagged
+  }
   set nets {}
   foreach name [dict keys $touched] {
     lappend nets [dict get $leaves $name net]

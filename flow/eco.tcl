@@ -54,9 +54,49 @@ proc eco_report {label} {
 }
 
 
+# The SDC of one mode: case analysis left by another mode is taken off
+# first. Without a mode, the flow's (scan_en free).
+proc eco_mode {mode} {
+  unset_case_analysis [get_ports scan_en]
+  if {$mode eq "flow"} {
+    unset -nocomplain ::env(SIGNOFF_MODE)
+  } else {
+    set ::env(SIGNOFF_MODE) $mode
+  }
+  source $::env(RMAC_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 eco_extract
 eco_report before
 
+# JUDGEMENT
+# The ECO repairs only when the routed database misses in a sign-off mode
+# (func, shift) at the slow or fast corner: setup, hold, slew or
+# capacitance, or a clock sink that the clocks check could fail. Otherwise
+# the routed database goes on as it is, with its fill.
+set misses 0
+foreach mode {func shift} {
+  eco_mode $mode
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
+    utl::info FLW 960 [format "ECO %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+      incr misses
+    }
+  }
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  utl::info FLW 961 "ECO $mode: $slew slew and $capacitance capacitance violations"
+  incr misses [expr {$slew + $capacitance}]
+}
+eco_mode flow
+set flagged [clock_rehome eco 1]
+incr misses $flagged
+utl::info FLW 962 "ECO: $misses misses, $flagged of them clock sinks"
+
+if {$misses > 0} {
 # CELLS BEFORE
 set block [ord::get_db_block]
 set before [dict create]
@@ -177,6 +217,10 @@ if {![design_is_routed]} {
   utl::error FLW 952 "ECO: nets are left unrouted."
 }
 
+} else {
+  utl::info FLW 963 "ECO: nothing to repair, the routed database is kept."
+}
+
 # FILL
 if {[env_var_exists_and_non_empty FILL_CELLS]} {
   filler_placement $::env(FILL_CELLS)
@@ -184,6 +228,8 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 }
 global_connect
 
-eco_extract
-eco_report after
+if {$misses > 0} {
+  eco_extract
+  eco_report after
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
