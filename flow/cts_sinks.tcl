@@ -18,6 +18,7 @@ set ::clock_leaf_window 25.0
 set ::clock_leaf_sinks 24
 set ::clock_sink_window 60.0
 set ::clock_port_reach 90.0
+set ::clock_relevel_reach 80.0
 
 # True when the net is reached from the core_clk port through buffers alone.
 proc clock_ungated_core_clock {net} {
@@ -46,6 +47,16 @@ proc clock_ungated_core_clock {net} {
     }
   }
   return 0
+}
+
+# The input net of a leaf's buffer.
+proc clock_leaf_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return $net
 }
 
 proc clock_arrival {inst} {
@@ -200,10 +211,65 @@ proc clock_rehome {prefix {dry 0}} {
   set moved 0
   set flagged 0
   set touched [dict create]
+  set extra [dict create]
+
+  # LATE LEAVES
+  # A leaf that holds a port register clocked outside clock_port_window and
+  # is itself that far from the mean takes its buffer's input from the input
+  # net of the nearest leaf clocked within clock_leaf_window of the mean, up
+  # to clock_relevel_reach away: the whole leaf is then clocked like that one.
+  # In the fourth pass, after the tree, five port registers were 44 to 93 ps
+  # from the mean on such leaves, with no leaf near the mean within 90 um of
+  # them.
+  set releveled [dict create]
+  if {!$dry} {
+    foreach sink $sinks {
+      lassign $sink inst name arrival
+      if {![dict get $leaves $name ungated] || [dict exists $releveled $name]
+          || ![dict exists $port_registers [$inst getName]] || abs($arrival - $mean) <= $::clock_port_window
+          || [dict get $leaves $name offset] <= $::clock_port_window} {
+        continue
+      }
+      lassign [dict get $leaves $name xy] lx ly
+      set best {}
+      set best_distance 1e18
+      foreach target $targets {
+        if {$target eq $name || [dict get $leaves $target offset] > $::clock_leaf_window} {
+          continue
+        }
+        lassign [dict get $leaves $target xy] tx ty
+        set distance [expr {abs($lx - $tx) + abs($ly - $ty)}]
+        if {$distance < $best_distance} {
+          set best $target
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || $best_distance > $::clock_relevel_reach} {
+        continue
+      }
+      set driver NULL
+      foreach iterm [[dict get $leaves $name net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] findITerm A]
+        }
+      }
+      set old_input [$driver getNet]
+      set new_input [clock_leaf_input [dict get $leaves $best net]]
+      $driver disconnect
+      $driver connect $new_input
+      dict set releveled $name 1
+      dict set touched $name 1
+      dict set extra [$old_input getName] $old_input
+      dict set extra [$new_input getName] $new_input
+      utl::info FLW 954 [format "Clock sinks: leaf %s (%.0f ps off the mean, port register %s) now fed from %s, the input of %s (%.1f um)" \
+        $name [dict get $leaves $name offset] [$inst getName] [$new_input getName] $best $best_distance]
+    }
+  }
+
   foreach sink $sinks {
     lassign $sink inst name arrival
     set leaf [dict get $leaves $name]
-    if {![dict get $leaf ungated]} {
+    if {![dict get $leaf ungated] || [dict exists $releveled $name]} {
       continue
     }
     lassign [$inst getLocation] ix iy
@@ -260,7 +326,7 @@ proc clock_rehome {prefix {dry 0}} {
   if {$dry} {
     return $flagged
   }
-  set nets {}
+  set nets [dict values $extra]
   foreach name [dict keys $touched] {
     lappend nets [dict get $leaves $name net]
   }
