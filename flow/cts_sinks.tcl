@@ -18,7 +18,7 @@ set ::clock_leaf_window 25.0
 set ::clock_leaf_sinks 24
 set ::clock_sink_window 60.0
 set ::clock_port_reach 90.0
-set ::clock_relevel_reach 80.0
+set ::clock_relevel_reach 150.0
 
 # True when the net is reached from the core_clk port through buffers alone.
 proc clock_ungated_core_clock {net} {
@@ -215,19 +215,20 @@ proc clock_rehome {prefix {dry 0}} {
 
   # LATE LEAVES
   # A leaf that holds a port register clocked outside clock_port_window and
-  # is itself that far from the mean takes its buffer's input from the input
+  # is itself outside clock_leaf_window takes its buffer's input from the input
   # net of the nearest leaf clocked within clock_leaf_window of the mean, up
   # to clock_relevel_reach away: the whole leaf is then clocked like that one.
   # In the fourth pass, after the tree, five port registers were 44 to 93 ps
   # from the mean on such leaves, with no leaf near the mean within 90 um of
-  # them.
+  # them; with a reach of 80 um one leaf was fed so and four registers stayed
+  # 77 to 93 ps off.
   set releveled [dict create]
   if {!$dry} {
     foreach sink $sinks {
       lassign $sink inst name arrival
       if {![dict get $leaves $name ungated] || [dict exists $releveled $name]
           || ![dict exists $port_registers [$inst getName]] || abs($arrival - $mean) <= $::clock_port_window
-          || [dict get $leaves $name offset] <= $::clock_port_window} {
+          || [dict get $leaves $name offset] <= $::clock_leaf_window} {
         continue
       }
       lassign [dict get $leaves $name xy] lx ly
