@@ -103,6 +103,9 @@ model:
 
 # SIGN-OFF
 # Every check runs even after one fails, and the target fails if any did.
+# The run writes its figures to runs/signoff.csv (--record), which is
+# committed with the run's record; the record check compares later runs
+# with it.
 # The SDC sets no set_max_transition -clock_path, so there is no clock slew
 # limit of the project's own to measure; sign-off judges clock pin slew.
 FINAL := $(RESULTS)/6_final.odb
@@ -110,7 +113,7 @@ FINAL_NETLIST := $(RESULTS)/6_final.v
 
 signoff: final
 	status=0; \
-	signoff run signoff/rmac.toml --out build/signoff/rmac || status=1; \
+	signoff run signoff/rmac.toml --record --out build/signoff/rmac || status=1; \
 	openroad -python scripts/check_floorplan.py $(FINAL) flow/config.mk final || status=1; \
 	openroad -python scripts/check_spares.py $(FINAL) || status=1; \
 	openroad -exit -no_splash -db $(FINAL) scripts/check_vt.tcl || status=1; \

@@ -20,8 +20,8 @@ the test, model or run that covers it.
   with the RTL's assertions on.
 * ``make model`` runs the two protocol models, and both pass.
 * Layout and timing items name the script or sign-off check that measures
-  them. Their status is from the full sign-off run of the second full pass
-  (run record full_pass_2, commit 773ca7a), the first on a routed layout.
+  them. Their status is from the full sign-off run of the third full pass
+  (run record full_pass_3, commit 17ef04b) unless a row names another run.
 
 The status is "covered" where the named test or run exists and passes now,
 "planned" where it still has to run, and "open" where a run has shown the fix
@@ -132,7 +132,7 @@ to be short.
        edges of every channel at 12 um pitch, and on a 28 um grid elsewhere.
      - ``scripts/check_spares.py`` on the placed and final layout
      - covered: passes on the final layout (worst point 19.45 um, spare
-       area 2.08%, run record full_pass_2)
+       area 2.14%, run record full_pass_3)
    * - DR-10
      - Fed at one point a bump at a 50 um pitch, the slices' macro power
        density gives an estimated 3.1 to 3.4% static drop.
@@ -141,8 +141,8 @@ to be short.
        16 um footprint on M9 (about 1.7% by estimate). The grid is sized from
        the macros' current first.
      - sign-off check ``ir``
-     - covered: 1.24% on VDD and 1.25% on VSS (8.8 mV), fed at the bump
-       sites (run record full_pass_2)
+     - covered: 1.03% on VDD and 0.92% on VSS, fed at the bump sites (run
+       record full_pass_3)
    * - DR-11
      - Synthesis folds "tracker not full" into the match logic, leaving only
        the high-fanout allocate enable for A1 to cut, which a spare gate
@@ -169,8 +169,8 @@ to be short.
        measured synthesis (9,090 um2 at a tracker depth of 24). The core is
        sized for 12,800 um2 of final cells, 574.56 x 143.64 um.
      - ``scripts/check_floorplan.py`` at placement and on the final layout
-     - covered: 45.7% on the final layout (12,465 um2 of cells, run
-       record full_pass_2), within 46 +/- 2%
+     - covered: 45.4% on the final layout (12,157 um2 of cells, run
+       record full_pass_3), within 46 +/- 2%
    * - DR-14
      - A 1.111 ns period rounds to 1.112 ns in simulation, which gives
        57.55 GB/s, below 57.6.
@@ -187,9 +187,8 @@ to be short.
      - partly covered: the first placement missed the compare cycle by
        127 ps; after the RTL changes placement reads -1.1 ps at SS with
        ideal clocks, and the worst tag-macro path (to the allocate permit)
-       has +8.3 ps; at sign-off on the routed layout no compare-cycle path
-       misses setup (every setup miss is at a data macro's write input, run
-       record full_pass_2)
+       has +8.3 ps; at sign-off on the routed layout every setup path is met,
+       +16.0 ps at worst (run record full_pass_3)
    * - DR-16
      - Port register skew was measured against the port registers' own mean
        arrival.
@@ -197,8 +196,11 @@ to be short.
      - Port registers are held within 55 ps of the mean arrival of all
        ``core_clk`` registers, at every corner.
      - sign-off check ``clocks``
-     - open: on the routed layout ``u_slice_s3.read_pointer[1]`` is 62.9 ps
-       from the mean at SS and 56.1 ps at TT (run record full_pass_2)
+     - open: on the routed layout ``u_lookup.ev_write_through`` is 77.0 ps
+       from the mean at SS, 67.9 at TT and 63.4 at FF (run record
+       full_pass_3, 17ef04b; 62.9 ps at SS for another register in
+       full_pass_2); late leaves that hold port registers are fed from a
+       leaf near the mean since, not yet signed off
    * - SR-1
      - A lookup accepted the cycle after a write-through of the same line
        takes its tag cycle before the write's read slot and returns the old
@@ -340,7 +342,7 @@ Known gaps in verification
 * A random start state before reset is reached only by sign-off's gate-level
   simulation, which ran every bench test on the synthesized and the final
   netlist from three random starts and from all ones, and passed (run
-  record full_pass_2). The RTL runs start from the simulator's initial
+  record full_pass_3). The RTL runs start from the simulator's initial
   values, ``reg_reset`` after 30 cycles without reset.
 * After each reset the bench checks that an access offered at once is served
   correctly, not that it is accepted in the first cycle in which the ready

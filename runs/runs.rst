@@ -90,13 +90,13 @@ of standard cells. A dash marks a figure the run did not reach.
      - macro_clock_1.rst
    * - full pass 3
      - 17ef04b
-     - global routing; detailed routing and sign-off to follow
-     - -19.2 (probe after hold repair at global routing, slow corner)
-     - -39.0
-     - +2.9 (probe at the fast corner); +15.0 in the flow after hold repair
+     - sign-off: SIGNOFF FAIL (clocks, electrical; record erred for want of a recorded row)
+     - +16.0 (sign-off, worst of both modes and all corners); -19.2 in a probe at global routing
      - 0
-     - -
-     - 12,157 (after global routing)
+     - +1.3 (sign-off)
+     - 0
+     - 0 router markers; sign-off drc passes
+     - 12,157
      - full_pass_3.rst
 
 Function runs

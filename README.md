@@ -9,69 +9,62 @@ host and merge into hit lines, and the host flushes by context or by address
 range. The block is one flat level, `rmac`, in ASAP7 at 900 MHz at SS, with
 sixteen 256x128 data macros and four 256x64 tag macros in a 4:1 strip.
 
-![final layout](runs/full_pass_2.png)
+![final layout](runs/full_pass_3.png)
 
-The picture is the final database of the second full pass, drawn by
+The picture is the final database of the third full pass (17ef04b), drawn by
 `scripts/layout_png.py`: macros in blue, standard cells by density, spare
 cells in green.
 
 ## Status
 
-**Not signed off.** `make signoff` has run from a clean checkout of
-773ca7a to a verdict (runs/full_pass_2.rst):
-`SIGNOFF FAIL rmac (not signed off): 24 passed; failed: slack, clocks,
-electrical, record`. Every miss is a row of `signoff/pending`. The
-`record` check erred only because no figures had been recorded; they were
-recorded from a second run on the same layout (`runs/signoff.csv`). Fixes
-for three of the five classes of miss have landed since and are not yet
-routed: a clock buffer for each macro (runs/macro_clock_1.rst) and a
-buffer on each scan port. A third pass with both (runs/full_pass_3.rst,
-17ef04b) has reached global routing, where the flow's estimate after hold
-repair is -19.2 ps of setup at two scan outputs and hold is met; its
-detailed routing and sign-off are still to run. The column "run" names
-the record in `runs/` and the commit the figure comes from.
+**Not signed off.** The latest sign-off is of the third full pass, a
+clean clone of 17ef04b built by `make final` and `make signoff`
+(runs/full_pass_3.rst): `SIGNOFF FAIL rmac (not signed off): 25 passed;
+failed: clocks, electrical, record`. Setup and hold now pass in both modes
+at every corner. What fails: clock pin slew at TT on leaves of left-over
+sinks (mostly spare flops), one port register 77 ps from the mean clock
+arrival, and signal slew over 320 ps on 43 to 50 pins per corner. The
+`record` check erred because that commit predates `runs/signoff.csv`;
+`make signoff` now records its figures in the same run. Every miss is a
+row of `signoff/pending`. Fixes for all three have landed since and are
+not yet signed off: far clock sinks and late leaves holding port
+registers are moved after the tree is built, global-route repair aims 20%
+inside the slew limit, and an ECO stage repairs the routed database where
+a sign-off mode still misses. A fourth pass with them is running. The
+column "run" names the record in `runs/` and the commit the figure comes
+from.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at SS (constrained at 1110 ps) | sign-off setup -284.7 ps (func, SS; 251 endpoints, all at data-macro write inputs of slices 0 and 3), hold -52.6 ps (func, FF; 5 endpoints); shift mode meets setup (+165.8 ps) | full_pass_2, 773ca7a |
-| register clock | 100 MHz, asynchronous | crossings 7 of 7; `reg_clk` port skew 1.7 ps | full_pass_2, 773ca7a |
-| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | sign-off goals, full_pass_2, 773ca7a |
-| hit latency | at most 6 cycles | 5 cycles | sign-off goals, full_pass_2, 773ca7a |
-| cells | about 50,000 (ceiling 100,000) | 66,850 logic cells in synthesis (sign-off size check passes); 90,050 placed cells in sign-off's placement figure | full_pass_2, 773ca7a |
-| utilization | 46% | 45.7% of the core (cells 12,465 um2, macros 25,281 um2, core 82,530 um2) | full_pass_2, 773ca7a |
-| SLVT share | at most 35% of cells | 4.6% | full_pass_2, 773ca7a |
-| spare cells | 2% of cell area, every point within 20 um | 2.08%, worst point 19.45 um (by the corrected script, ebe69fc) | full_pass_2, 773ca7a |
-| routing layers | signals on M1 to M7 | M2 to M7; 0 router markers; 0 opens, shorts or rule violations in sign-off's routing check | full_pass_2, 773ca7a |
-| static IR drop | within 3% per rail | VDD 1.24%, VSS 1.25% (8.8 mV), fed at the bump sites | full_pass_2, 773ca7a |
-| setup and hold in both modes, all corners | sign-off | fails: setup at SS in func, hold at all corners in both modes (see core clock) | full_pass_2, 773ca7a |
-| clocks | port registers within 55.5 ps of the mean; clock pin slew | port skew 62.9 ps at SS and 56.1 at TT (3 and 1 of 2,618 port registers); clock pin slew 80.2 ps at TT against 60 (34 pins) | full_pass_2, 773ca7a |
-| electrical | Liberty and SDC limits, a buffer at every port | fails: 18 clock-tree pins over the slew limit at SS (worst 639 ps against 320), 2 scan ports without a buffer | full_pass_2, 773ca7a |
-| DRC, LVS, antennas | sign-off | DRC passes (0 markers on the 174 of 870 windows the deck ran); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins); antenna not applicable (the kit has no antenna rules), the flow's check finds 0 | full_pass_2, 773ca7a |
-| power | reported | 141.7 mW on the workload at TT, 123.2 mW of it in the macros | full_pass_2, 773ca7a |
-| testbench | all runs pass | 16 of 16 items pass | full_pass_2, 773ca7a |
-| gate-level simulation | the bench on both netlists | 24 of 24 (12 runs each on the synthesized and the final netlist, from three random starts and all ones) | full_pass_2, 773ca7a |
-| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | full_pass_2, 773ca7a |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is shown unobservable at the ports | full_pass_2, 773ca7a; mutants_2 |
-| scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,002 flops shift; no control output unknown | full_pass_2, 773ca7a |
+| core clock | 900 MHz at SS (constrained at 1110 ps) | sign-off setup slack +16.0 ps, hold +1.3 ps, worst of `func` and `shift` at SS, TT and FF (54,970 timed endpoints) | full_pass_3, 17ef04b |
+| register clock | 100 MHz, asynchronous | crossings 7 of 7 | full_pass_3, 17ef04b |
+| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | sign-off goals, full_pass_3, 17ef04b |
+| hit latency | at most 6 cycles | 5 cycles | sign-off goals, full_pass_3, 17ef04b |
+| cells | about 50,000 (ceiling 100,000) | 66,850 cells in sign-off's size check (buffers and ties aside); 86,574 placed cells in the Vt count | full_pass_3, 17ef04b |
+| die area | at most 85,700 um2 | 85,651 um2 (578.88 x 147.96 um) | full_pass_3, 17ef04b |
+| utilization | 46% | 45.4% of the core (cells 12,157 um2, macros 25,281 um2, core 82,530 um2) | full_pass_3, 17ef04b |
+| SLVT share | at most 35% of cells | 4.8% | full_pass_3, 17ef04b |
+| spare cells | 2% of cell area, every point within 20 um | 2.14%, worst point 19.45 um | full_pass_3, 17ef04b |
+| routing layers | signals on M1 to M7 | M2 to M7; 0 router markers; sign-off's routing check passes | full_pass_3, 17ef04b |
+| static IR drop | within 3% per rail | VDD 1.03%, VSS 0.92%, fed at the bump sites | full_pass_3, 17ef04b |
+| setup and hold in both modes, all corners | sign-off | pass (slack 36 of 36 items) | full_pass_3, 17ef04b |
+| clocks | port registers within 55.5 ps of the mean; clock pin slew at TT at most 60 ps | fails: port skew 77.0 ps at SS, 67.9 at TT, 63.4 at FF (u_lookup.ev_write_through); clock pin slew 80.5 ps at TT on 17 of 12,002 pins | full_pass_3, 17ef04b |
+| electrical | Liberty and SDC limits, a buffer at every port | fails: 50 pins over the 320 ps slew limit at SS (worst 409 ps), 43 at TT, 45 at FF; every port buffered | full_pass_3, 17ef04b |
+| DRC, LVS, antennas | sign-off | DRC passes (0 markers on the windows the deck ran; 95,147 markers in 17 rules that stock blocks also break are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins); antenna not applicable (the kit has no antenna rules), the flow's check finds 0 | full_pass_3, 17ef04b |
+| power | reported | 141.5 mW on the workload at TT | full_pass_3, 17ef04b |
+| testbench | all runs pass | 16 of 16 items pass | full_pass_3, 17ef04b |
+| gate-level simulation | the bench on both netlists | 24 of 24 (12 runs each on the synthesized and the final netlist, from three random starts and all ones) | full_pass_3, 17ef04b |
+| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | full_pass_3, 17ef04b |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is shown unobservable at the ports | full_pass_3, 17ef04b; mutants_2 |
+| scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,002 flops shift; no control output unknown | full_pass_3, 17ef04b |
 | protocol models | pass | `make model` passes | protocol models note |
 
-What is open, by class (runs/full_pass_2.rst, "Violations by class"):
+What is open:
 
-- setup into the data macros of slices 0 and 3, where the four ways were
-  clocked up to 403 ps apart and hold cells for the late ones lengthened
-  the shared write data; with a clock buffer per macro the globally routed
-  database reads -21.7 ps at the slow corner (two clock-gate enables)
-  against -235.4 ps before;
-- the tree net that three macros' clock pins were joined to: clock slew
-  and the hold misses on spare flops under it; the macro clock buffers
-  take that load off;
-- scan ports without a buffer, fixed in the flow;
-- clock pin slew at TT on leaf `clknet_leaf_18_core_clk_regs`, and the
-  port skew of `u_slice_s3.read_pointer[1]`, whose causes are not yet
-  traced;
+- the three classes above, with their fixes not yet signed off;
 - the hand-off views (`make views`) were made once from the second pass's
-  final database and are not yet judged by a sign-off check; the revision
-  A1 metal-only change is not started.
+  final database and are not yet judged by a sign-off check;
+- the revision A1 metal-only change is not started.
 
 ## Layout of the repository
 
@@ -100,13 +93,14 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs `signoff run signoff/rmac.toml --only lock,design,bench,mutants`, the flow
+It runs `signoff run signoff/rmac.toml --only lock,design,bench,mutants,coverage`, the flow
 through global placement, the placement checks of `scripts/`, and
 `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make final` (each stage is kept while its inputs' content is
-unchanged), `make model` (protocol models, outside CI), `make signoff`
+`make route`, `make eco` (repairs on the routed database, only where a
+sign-off mode misses), `make final` (each stage is kept while its inputs'
+content is unchanged), `make model` (protocol models, outside CI), `make signoff`
 (the layout, the full `signoff run`, and the project's own scripts: final
 utilization, spare coverage, Vt mix, a scan shift simulation through every
 chain and a four-state reset simulation), `make views` (hand-off views).
