@@ -19,6 +19,8 @@ set ::clock_leaf_sinks 24
 set ::clock_sink_window 60.0
 set ::clock_port_reach 90.0
 set ::clock_relevel_reach 150.0
+# Late leaves are fed anew only where placement parasitics time the tries.
+set ::clock_relevel 0
 
 # True when the net is reached from the core_clk port through buffers alone.
 proc clock_ungated_core_clock {net} {
@@ -221,9 +223,10 @@ proc clock_rehome {prefix {dry 0}} {
   # In the fourth pass, after the tree, five port registers were 44 to 93 ps
   # from the mean on such leaves, with no leaf near the mean within 90 um of
   # them; with a reach of 80 um one leaf was fed so and four registers stayed
-  # 77 to 93 ps off.
+  # 77 to 93 ps off, and with 150 um and no timing of the tries, leaves fed
+  # from 49 and 149 um away took their registers to 61 to 107 ps off.
   set releveled [dict create]
-  if {!$dry} {
+  if {!$dry && $::clock_relevel} {
     foreach sink $sinks {
       lassign $sink inst name arrival
       if {![dict get $leaves $name ungated] || [dict exists $releveled $name]
@@ -232,22 +235,18 @@ proc clock_rehome {prefix {dry 0}} {
         continue
       }
       lassign [dict get $leaves $name xy] lx ly
-      set best {}
-      set best_distance 1e18
+      set candidates {}
       foreach target $targets {
         if {$target eq $name || [dict get $leaves $target offset] > $::clock_leaf_window} {
           continue
         }
         lassign [dict get $leaves $target xy] tx ty
         set distance [expr {abs($lx - $tx) + abs($ly - $ty)}]
-        if {$distance < $best_distance} {
-          set best $target
-          set best_distance $distance
+        if {$distance <= $::clock_relevel_reach} {
+          lappend candidates [list $target $distance]
         }
       }
-      if {$best eq "" || $best_distance > $::clock_relevel_reach} {
-        continue
-      }
+      set candidates [lrange [lsort -real -index 1 $candidates] 0 3]
       set driver NULL
       foreach iterm [[dict get $leaves $name net] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -255,15 +254,44 @@ proc clock_rehome {prefix {dry 0}} {
         }
       }
       set old_input [$driver getNet]
-      set new_input [clock_leaf_input [dict get $leaves $best net]]
+      # Each candidate is timed with placement parasitics, and the leaf
+      # keeps its input unless one brings the register nearer the mean by
+      # 10 ps or more: a long branch on the new input net can make the leaf
+      # later still.
+      set start [expr {abs($arrival - $mean)}]
+      set best {}
+      set best_offset [expr {$start - 10.0}]
+      foreach candidate $candidates {
+        lassign $candidate target distance
+        $driver disconnect
+        $driver connect [clock_leaf_input [dict get $leaves $target net]]
+        estimate_parasitics -placement
+        set offset [expr {abs([clock_arrival $inst] - $mean)}]
+        if {$offset < $best_offset} {
+          set best $candidate
+          set best_offset $offset
+        }
+      }
+      $driver disconnect
+      $driver connect $old_input
+      if {$best eq ""} {
+        estimate_parasitics -placement
+        utl::info FLW 954 [format "Clock sinks: leaf %s (%.0f ps off the mean, port register %s) keeps its input: none of %d leaves within %.0f um is better" \
+          $name [dict get $leaves $name offset] [$inst getName] [llength $candidates] $::clock_relevel_reach]
+        dict set releveled $name 1
+        continue
+      }
+      lassign $best target distance
+      set new_input [clock_leaf_input [dict get $leaves $target net]]
       $driver disconnect
       $driver connect $new_input
+      estimate_parasitics -placement
       dict set releveled $name 1
       dict set touched $name 1
       dict set extra [$old_input getName] $old_input
       dict set extra [$new_input getName] $new_input
-      utl::info FLW 954 [format "Clock sinks: leaf %s (%.0f ps off the mean, port register %s) now fed from %s, the input of %s (%.1f um)" \
-        $name [dict get $leaves $name offset] [$inst getName] [$new_input getName] $best $best_distance]
+      utl::info FLW 954 [format "Clock sinks: leaf %s (port register %s %.0f ps off the mean) now fed from %s, the input of %s (%.1f um): %.0f ps off" \
+        $name [$inst getName] $start [$new_input getName] $target $distance $best_offset]
     }
   }
 

@@ -130,10 +130,13 @@ estimate_parasitics -placement
 # FAR SINKS AND PORT REGISTERS
 # Sinks far from their leaf buffer and port registers clocked far from the
 # mean move to a nearby leaf clocked near the mean (flow/cts_sinks.tcl); the
-# SDC is read again for the new mean. A buffer of its own for such a sink,
+# SDC is read again for the new mean. A late leaf that holds a port register
+# is fed from a nearby leaf's input only where that times better. A buffer
+# of its own for such a sink,
 # fed from a tree net up to 100 um away, clocked it up to 340 ps late and
 # left hold misses of -190 ps that repair could not mend, so there is none.
 source [file join [file dirname [file normalize [info script]]] cts_sinks.tcl]
+set ::clock_relevel 1
 clock_rehome cts
 global_connect
 detailed_placement
