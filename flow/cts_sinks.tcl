@@ -55,7 +55,11 @@ proc clock_ungated_core_clock {net} {
 proc clock_leaf_input {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[[$iterm getInst] findITerm A] getNet]
+      set input [[$iterm getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return $net
+      }
+      return [$input getNet]
     }
   }
   return $net
@@ -218,8 +222,8 @@ proc clock_rehome {prefix {dry 0}} {
   # LATE LEAVES
   # A leaf that holds a port register clocked outside clock_port_window and
   # is itself outside clock_leaf_window takes its buffer's input from the input
-  # net of the nearest leaf clocked within clock_leaf_window of the mean, up
-  # to clock_relevel_reach away: the whole leaf is then clocked like that one.
+  # net of a nearby leaf clocked nearer the mean, or from the net one buffer
+  # above that, up to clock_relevel_reach away, where that times better.
   # In the fourth pass, after the tree, five port registers were 44 to 93 ps
   # from the mean on such leaves, with no leaf near the mean within 90 um of
   # them; with a reach of 80 um one leaf was fed so and four registers stayed
@@ -235,18 +239,26 @@ proc clock_rehome {prefix {dry 0}} {
         continue
       }
       lassign [dict get $leaves $name xy] lx ly
+      # Candidates: the input net of each ungated leaf clocked at least 20 ps
+      # nearer the mean, and the net one buffer above it, nearest first.
       set candidates {}
-      foreach target $targets {
-        if {$target eq $name || [dict get $leaves $target offset] > $::clock_leaf_window} {
+      dict for {target leaf} $leaves {
+        if {$target eq $name || ![dict get $leaf ungated] || ![dict exists $leaf offset]
+            || [dict get $leaf offset] > [dict get $leaves $name offset] - 20.0} {
           continue
         }
-        lassign [dict get $leaves $target xy] tx ty
+        lassign [dict get $leaf xy] tx ty
         set distance [expr {abs($lx - $tx) + abs($ly - $ty)}]
         if {$distance <= $::clock_relevel_reach} {
-          lappend candidates [list $target $distance]
+          set tap [clock_leaf_input [dict get $leaf net]]
+          lappend candidates [list $tap $distance $target]
+          set above [clock_leaf_input $tap]
+          if {$above ne $tap && [clock_ungated_core_clock $above]} {
+            lappend candidates [list $above $distance "the net above $target"]
+          }
         }
       }
-      set candidates [lrange [lsort -real -index 1 $candidates] 0 3]
+      set candidates [lrange [lsort -real -index 1 $candidates] 0 7]
       set driver NULL
       foreach iterm [[dict get $leaves $name net] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -262,9 +274,12 @@ proc clock_rehome {prefix {dry 0}} {
       set best {}
       set best_offset [expr {$start - 10.0}]
       foreach candidate $candidates {
-        lassign $candidate target distance
+        lassign $candidate tap distance target
+        if {$tap eq $old_input} {
+          continue
+        }
         $driver disconnect
-        $driver connect [clock_leaf_input [dict get $leaves $target net]]
+        $driver connect $tap
         estimate_parasitics -placement
         set offset [expr {abs([clock_arrival $inst] - $mean)}]
         if {$offset < $best_offset} {
@@ -281,8 +296,7 @@ proc clock_rehome {prefix {dry 0}} {
         dict set releveled $name 1
         continue
       }
-      lassign $best target distance
-      set new_input [clock_leaf_input [dict get $leaves $target net]]
+      lassign $best new_input distance target
       $driver disconnect
       $driver connect $new_input
       estimate_parasitics -placement
@@ -290,7 +304,7 @@ proc clock_rehome {prefix {dry 0}} {
       dict set touched $name 1
       dict set extra [$old_input getName] $old_input
       dict set extra [$new_input getName] $new_input
-      utl::info FLW 954 [format "Clock sinks: leaf %s (port register %s %.0f ps off the mean) now fed from %s, the input of %s (%.1f um): %.0f ps off" \
+      utl::info FLW 954 [format "Clock sinks: leaf %s (port register %s %.0f ps off the mean) now fed from %s, at %s (%.1f um): %.0f ps off" \
         $name [$inst getName] $start [$new_input getName] $target $distance $best_offset]
     }
   }
