@@ -1,0 +1,80 @@
+Fourth full pass (in progress)
+==============================
+
+A clean clone of main, first at 37b23a5 (the fixed outline and scan chain
+tails), then brought forward through the clock sink fixes to bb2cfd4 and
+the commit after it, each time from the stage whose inputs changed
+(``scripts/stages.py``): synthesis was taken from the third pass, whose
+inputs it shares, floorplan and placement ran at 37b23a5, and the clock
+tree was built again at each fix. All stages run at 12 threads
+(``make cts CORES=12``, then ``make final CORES=12``).
+
+Floorplan and scan chains
+-------------------------
+
+.. code-block:: text
+
+   [INFO FLW-0901] Macro area 25281 um2, core 574.560 x 143.640 um, die 578.880 x 147.960 um (85651 um2), 12683 um2 left for cells at 46%
+   scan stitch: chain  0 ends on u_slice_s0.fill_line\[13\]$_DFF_P_, 24.1 um from scan_out[0]
+   ...
+   scan stitch: chain 12 ends on u_slice_s0.fill_line\[8\]$_DFF_P_, 22.4 um from scan_out[12]
+   scan stitch: chain 14 ends on u_slice_s0.fill_line\[9\]$_DFF_P_, 25.6 um from scan_out[14]
+   scan stitch: chain 15 ends on u_regs.reg_rdata\[29\]$_SDFF_PN0_, 48.9 um from scan_out[15]
+
+Every chain now ends 20 to 27 um from its scan output (49 um for the
+register chain), against 523 ps of wire buffers between chain 12's last
+flop and its port in the third pass.
+
+Clock tree: far sinks and late leaves
+-------------------------------------
+
+Each try below rebuilt the tree from the same placement; the figures are
+the flow's, after the tree, with placement parasitics at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - result after the tree
+   * - 22558e8
+     - far sinks move to a leaf near the mean within 45 um, or get a
+       buffer of their own fed from the nearest such leaf's input
+     - 68 sinks moved and 77 given a buffer, some fed from 95 to 101 um
+       away; ``u_lookup.ev_write_through`` clocked 641 ps at the fast
+       corner (about 300 ps for the registers), hold -189.8 ps that repair
+       left (RSZ-0064): the buffers were dropped
+   * - first fix after it
+     - moves only, to leaves within 60 ps of the mean; port registers up
+       to 90 um; a late leaf holding a port register fed from a leaf near
+       the mean up to 80 um away
+     - 73 sinks moved; one leaf fed anew; four port registers 77 to 93 ps
+       from the mean of 494 ps
+   * - 150 um, untimed (ahead of bb2cfd4)
+     - the same, up to 150 um
+     - ``ev_write_through`` 93 to 44 ps off; the two slice leaves fed from
+       49 and 149 um away took their registers to 61 to 107 ps off
+   * - bb2cfd4
+     - each new input timed with placement parasitics, kept only if 10 ps
+       better
+     - ``ev_write_through`` 46 ps off, slice 2 25 ps off; the slice 3 leaf
+       (83 ps off) had one candidate and kept its input
+   * - the commit after bb2cfd4
+     - candidates widened to leaves 20 ps nearer the mean and the net one
+       buffer above each, up to eight tries a leaf
+     - three late leaves fed anew, each from the net one buffer above a
+       leaf: ``ev_write_through`` 93 to 22 ps off (132.8 um away), slice 2
+       37 to 0 ps, slice 3 84 to 23 ps (99.7 um); 66 sinks moved. Each
+       try re-estimates every net, about 30 s, so the tree step took
+       about 15 minutes longer
+
+After the last tree and its repair (the flow's figures, flow mode):
+
+.. code-block:: text
+
+   setup repair:  final | ... |    0.947 | ... |  0 | u_tracker.permit$_SDFF_PN1_/D
+   hold repair:   final | 333 |  6 | 0 | +2.0% |  -8.349 |  -9.941 | spare_202_flop/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Setup is met after the tree; hold misses by 8.3 ps at one spare flop's scan
+input, which global-route repair and the ECO stage take up again.
