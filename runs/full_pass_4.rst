@@ -78,3 +78,22 @@ After the last tree and its repair (the flow's figures, flow mode):
 
 Setup is met after the tree; hold misses by 8.3 ps at one spare flop's scan
 input, which global-route repair and the ECO stage take up again.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   M2 26.80%  M3 25.93%  M4 15.85%  M5 7.66%  M6 10.05%  M7 0.08%   overflow 0
+   [INFO GRT-0018] Total wirelength: 935676 um
+   [INFO RSZ-0034] Found 36 slew violations.          (repaired 20% inside the limit)
+   [INFO RSZ-0094] Found 13 endpoints with setup violations.
+       final | ... |    0.864 | ... |  0 | u_lookup.u_tag_w1.u_macro/we_in
+   [INFO RSZ-0046] Found 263 endpoints with hold violations.
+       final |   0 |  265 | 0 | +0.1% | 15.003 | 0.000 | u_slice_s1.rsp_data[36]$_DFF_P_/SI
+   5_1_grt  12:16 at 12 threads, 3.4 GB peak
+
+Read after hold repair by a probe of ``5_1_grt.odb`` (slow corner alone,
+``func`` mode, global-route parasitics): worst setup slack +0.5 ps, 0
+endpoints below zero, hold +38.2 ps at the slow corner. The third pass
+read -19.2 ps the same way.
