@@ -141,6 +141,45 @@ Classes against the second pass
      - not seen (the clock net above aside)
      - 43 to 50 pins per corner
 
+Macro clock arrivals
+--------------------
+
+Each macro's clock pin against the mean arrival of the ``core_clk``
+registers, read by a probe of the final database with sign-off's own
+parasitics of each corner (one corner at a time, ``func`` mode, the SDC's
+derates), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - register mean
+     - earliest macro
+     - latest macro
+     - spread
+   * - SS
+     - 448.1
+     - -163.2 (u_data_w2_s0)
+     - +77.0 (u_data_w0_s0)
+     - 240.3
+   * - TT
+     - 352.7
+     - -124.8 (u_data_w2_s0)
+     - +68.4 (u_data_w0_s0)
+     - 193.2
+   * - FF
+     - 303.5
+     - -105.3 (u_data_w2_s0)
+     - +64.6 (u_data_w0_s0)
+     - 169.9
+
+The ways of one slice are still clocked up to 240 ps apart at SS (slice 0:
+ways 0 and 1 at +77 and +67, ways 2 and 3 at -163 and -144), because each
+macro's buffer is fed from the tree net nearest to it, whatever that net's
+arrival. Setup and hold into the macros now pass at every corner, so this
+is no sign-off miss; choosing each macro's feed by its arrival would narrow
+it and is not done.
+
 Causes of the classes still open
 --------------------------------
 
