@@ -349,6 +349,28 @@ out to the macro: four data macros were then clocked 177 to 302 ps after the
 register mean, and the leaves on those nets late with them (run record
 "Macro clock buffers").
 
+The tree builder leaves the sparse sinks, most of them spare flops, to
+leaves of their own that can span 145 um. These drove 80 ps of clock slew
+at TT and were clocked up to 110 ps after the mean (run record "Third full
+pass"). Once the tree is built we therefore move a sink that lies more than
+30 um from its leaf buffer to a nearer ungated leaf clocked within 60 ps of
+the mean, and a port register more than 35 ps from the mean to a leaf
+within 25 ps of it, up to 90 um away. A late leaf that holds a port
+register takes its buffer's input from a nearby leaf's input net, or from
+the net one buffer above, where that times at least 10 ps better with
+placement parasitics (run record "Fourth full pass").
+
+ECO on the routed database
+--------------------------
+
+After detailed routing, an ECO stage extracts the wires and times both
+sign-off modes at the slow and fast corners. Where setup, hold, slew or
+capacitance miss, or a clock sink lies where the clocks check could fail
+it, it repairs slew and capacitance 20% inside the limits, then setup and
+hold with margins of 20 and 12 ps, with every other cell locked, and routes
+again only the nets that touch a new or resized cell. Spare cells keep
+their size. Where nothing misses, the routed database goes on unchanged.
+
 Cell and area budget
 --------------------
 
