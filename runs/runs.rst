@@ -98,6 +98,16 @@ of standard cells. A dash marks a figure the run did not reach.
      - 0 router markers; sign-off drc passes
      - 12,157
      - full_pass_3.rst
+   * - full pass 4
+     - 37b23a5 (placement), the commit after bb2cfd4 (clock tree on)
+     - detailed routing running
+     - +0.5 (probe after hold repair at global routing, slow corner)
+     - 0
+     - +15.0 in the flow after hold repair
+     - 0
+     - -
+     - -
+     - full_pass_4.rst
 
 Function runs
 -------------
@@ -122,8 +132,11 @@ Function runs
      - 30 of 30 and 19 of 20, the epoch table's reset survives
      - mutants_2.rst
    * - CI from a clean clone (``HOME`` empty, ``.ci/run``)
-     - 64be581, again at 0fdd347, f8cc17c, bc7524e, 4ca874f and f5924e4
-     - passed each time in about 25 minutes: lock not applicable outside the project's
-       workspace, design, bench, mutants, flow to global placement, placed
-       checks, early sign-off (exceptions, constrained, sdc, placement)
+     - 64be581, again at 0fdd347, f8cc17c, bc7524e, 4ca874f and f5924e4;
+       bb2cfd4 with coverage added
+     - passed each time in about 25 minutes (bb2cfd4: 23 minutes at
+       ``CORES=3``): lock not applicable outside the project's workspace,
+       design, bench, mutants, coverage (from bb2cfd4), flow to global
+       placement, placed checks, early sign-off (exceptions, constrained,
+       sdc, placement)
      - check_scripts.rst
