@@ -67,6 +67,100 @@ proc eco_mode {mode} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock sinks that the clocks check could fail (a port register more than
+# 45 ps from the mean register arrival, a sink more than 50 um from its
+# leaf buffer) and that a move by clock_rehome would help. Those that no
+# leaf can take are listed and not counted, so that they do not start a
+# repair that cannot mend them.
+proc eco_clock_risks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_registers [clock_port_registers]
+  set sum 0.0
+  set count 0
+  set leaves [dict create]
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [string match *reg_clk* [$net getName]]} {
+      continue
+    }
+    set arrival [clock_arrival $inst]
+    if {![string is double -strict $arrival] || $arrival > 1e6} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $leaves $name]} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      set ungated [expr {$driver ne "NULL" && [clock_ungated_core_clock $net]}]
+      set xy {0 0}
+      if {$ungated} {
+        lassign [$driver getAvgXY] found x y
+        set xy [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+      dict set leaves $name [dict create ungated $ungated xy $xy sum 0.0 count 0]
+    }
+    dict set leaves $name sum [expr {[dict get $leaves $name sum] + $arrival}]
+    dict set leaves $name count [expr {[dict get $leaves $name count] + 1}]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    lappend sinks [list $inst $name $arrival]
+  }
+  set mean [expr {$sum / max(1, $count)}]
+  dict for {name leaf} $leaves {
+    dict set leaves $name offset [expr {abs([dict get $leaf sum] / [dict get $leaf count] - $mean)}]
+  }
+
+  set risks 0
+  foreach sink $sinks {
+    lassign $sink inst name arrival
+    if {![dict get $leaves $name ungated]} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set ix [expr {$ix / double($dbu)}]
+    set iy [expr {$iy / double($dbu)}]
+    lassign [dict get $leaves $name xy] lx ly
+    set own [expr {abs($ix - $lx) + abs($iy - $ly)}]
+    set port [dict exists $port_registers [$inst getName]]
+    set late [expr {$port && abs($arrival - $mean) > 45.0}]
+    if {!$late && $own <= 50.0} {
+      continue
+    }
+    set window [expr {$late ? $::clock_leaf_window : $::clock_sink_window}]
+    set reach [expr {$late ? $::clock_port_reach : min($::clock_near_leaf, $own)}]
+    set helped 0
+    dict for {target leaf} $leaves {
+      if {$target eq $name || ![dict get $leaf ungated] || [dict get $leaf offset] > $window
+          || [dict get $leaf count] >= $::clock_leaf_sinks} {
+        continue
+      }
+      lassign [dict get $leaf xy] tx ty
+      if {abs($ix - $tx) + abs($iy - $ty) < $reach} {
+        set helped 1
+        break
+      }
+    }
+    set text [format "%s on %s, %.1f um from its leaf buffer, %.0f ps from the mean%s" [$inst getName] $name $own \
+      [expr {$arrival - $mean}] [expr {$port ? ", port register" : ""}]]
+    if {$helped} {
+      incr risks
+      utl::info FLW 964 "ECO: clock sink $text, which a nearer leaf can take"
+    } else {
+      utl::info FLW 965 "ECO: clock sink $text, with no leaf to take it"
+    }
+  }
+  return $risks
+}
+
 eco_extract
 eco_report before
 
@@ -92,7 +186,7 @@ foreach mode {func shift} {
   incr misses [expr {$slew + $capacitance}]
 }
 eco_mode flow
-set flagged [clock_rehome eco 1]
+set flagged [eco_clock_risks]
 incr misses $flagged
 utl::info FLW 962 "ECO: $misses misses, $flagged of them clock sinks"
 
