@@ -64,7 +64,10 @@ What is open:
 - the three classes above, with their fixes not yet signed off;
 - the hand-off views (`make views`) were made once from the second pass's
   final database and are not yet judged by a sign-off check;
-- the revision A1 metal-only change is not started.
+- revision A1: its RTL, bench and interface changes are patches in
+  `eco/` that pass design, bench and coverage on a patched copy
+  (runs/a1_function_1.rst); the metal-only ECO on the A0 database, its
+  gate counts, the layer XOR and A1's sign-off are not yet done.
 
 ## Layout of the repository
 
@@ -76,6 +79,7 @@ What is open:
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks (floorplan, macros, pins, power grid, scan, spares, clock tree, repair) |
 | `scripts/` | the project's own checks (floorplan, placement, spares, Vt mix) and flow helpers |
 | `signoff/` | sign-off configuration; `rmac.limits.toml` holds the specification's limits |
+| `eco/` | revision A1 patches on a copy of the A0 sources, and `apply.sh`, which makes that copy |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
