@@ -208,12 +208,12 @@ foreach inst [$block getInsts] {
 # The spare cells are kept as placed, for the metal-only revision: a spare
 # flop whose scan output is slow gets a buffer on its net instead of a
 # larger size.
-set spares [get_cells spare_*]
-set_dont_touch $spares
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 set rehomed [clock_rehome eco]
+set spares [get_cells spare_*]
+set_dont_touch $spares
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 # Hold repair stops (RSZ-3009) where it would buffer a dont-touch cell's
 # output, so the spares are free for timing repair and any resize of one is
