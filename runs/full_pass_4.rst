@@ -97,3 +97,50 @@ Read after hold repair by a probe of ``5_1_grt.odb`` (slow corner alone,
 ``func`` mode, global-route parasitics): worst setup slack +0.5 ps, 0
 endpoints below zero, hold +38.2 ps at the slow corner. The third pass
 read -19.2 ps the same way.
+
+Detailed routing
+----------------
+
+.. code-block:: text
+
+   5_2_route  2:01:51 at 12 threads, 39.3 GB peak (39,282,700 kB)
+   violations after each iteration: 26,380  3,667  2,670  74  7  7  0
+   Total wire length = 784671 um.   Total number of vias = 903991.
+   [INFO ANT-0001] Found 0 pin violations.   [INFO ANT-0002] Found 0 net violations.
+
+ECO stage, first run
+--------------------
+
+``make signoff CORES=8`` in the clone went on to the ECO stage, whose
+judgement read the routed database with parasitics extracted by OpenRCX
+(both corners loaded, the SDC of each mode):
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO func slow: setup 8.9 ps, hold 19.4 ps
+   [INFO FLW-0960] ECO func fast: setup 298.8 ps, hold -7.1 ps
+   [INFO FLW-0961] ECO func: 0 slew and 0 capacitance violations
+   [INFO FLW-0960] ECO shift slow: setup 498.1 ps, hold 28.5 ps
+   [INFO FLW-0960] ECO shift fast: setup 717.1 ps, hold 2.9 ps
+   [INFO FLW-0961] ECO shift: 0 slew and 0 capacitance violations
+   [INFO FLW-0962] ECO: 18 misses, 17 of them clock sinks
+   [ERROR ODB-0370] Attempt to disconnect term CLK of dont_touch instance spare_166_flop
+
+The slew misses of the third pass are gone (0 in both modes, against 43 to
+50 pins per corner). Setup is met. The judgement's hold at the fast corner
+reads 7 ps below zero. On the third pass's database the same reading was
+-4.6 ps where sign-off's hold at FF passed with +1.3 ps, so this reading is
+the more pessimistic of the two. Of the clock sinks more than 50 um from
+their leaf buffer, 17 could move to a nearer leaf and 40, all but one of
+them spare flops, had no leaf to take them. No port register was more
+than 45 ps from the mean.
+
+The stage then stopped: it made the spares dont-touch before it moved
+clock pins, and one of the pins to move was a spare flop's. The order is
+fixed since (the commit after 22ae6d1). Its repair would also have needed
+a detailed route of the whole block again, which on the third pass's
+database ran out of memory at 31 GB in its first iteration, so the
+sign-off below is of the routed database as the flow left it, with the
+flow's own final stage (``make -f $FLOW_HOME/Makefile ... finish``) and
+``signoff run`` started by hand. It is a diagnostic run, not the clean
+``make signoff`` of a commit.
