@@ -196,11 +196,10 @@ to be short.
      - Port registers are held within 55 ps of the mean arrival of all
        ``core_clk`` registers, at every corner.
      - sign-off check ``clocks``
-     - open: on the routed layout ``u_lookup.ev_write_through`` is 77.0 ps
-       from the mean at SS, 67.9 at TT and 63.4 at FF (run record
-       full_pass_3, 17ef04b; 62.9 ps at SS for another register in
-       full_pass_2); late leaves that hold port registers are fed from a
-       leaf near the mean since, not yet signed off
+     - covered: every port register within 55.5 ps of the mean at SS, TT
+       and FF on the fourth pass's routed database, after late leaves were
+       fed from near the mean (run record full_pass_4; 77.0 ps at SS in
+       full_pass_3)
    * - SR-1
      - A lookup accepted the cycle after a write-through of the same line
        takes its tag cycle before the write's read slot and returns the old

@@ -1,5 +1,5 @@
-Fourth full pass (in progress)
-==============================
+Fourth full pass
+================
 
 A clean clone of main, first at 37b23a5 (the fixed outline and scan chain
 tails), then brought forward through the clock sink fixes to bb2cfd4 and
@@ -144,3 +144,58 @@ sign-off below is of the routed database as the flow left it, with the
 flow's own final stage (``make -f $FLOW_HOME/Makefile ... finish``) and
 ``signoff run`` started by hand. It is a diagnostic run, not the clean
 ``make signoff`` of a commit.
+
+Sign-off of the routed database before the ECO
+----------------------------------------------
+
+``signoff run`` (2,763 s to the clocks check) on the database above, with
+the pending list of the third pass:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 36 items passed
+     hold/func/FF: -0.006426 ns (at least 0), fd_data[203] to u_slice_s1.fill_line[75]$_DFF_P_/D; 15 of 26221 endpoints miss
+     hold/shift/FF: the same
+   FAIL  clocks       14 of 19 items passed
+     pending/port_skew/func/SS/core_clk: nothing fails under the pending row: remove the row   (also TT, FF)
+     slew/func/TT: 72.092 ps (at most 60), spare_257_flop/CLK; 24 of 12002 pins over   (also shift/TT)
+   FAIL  electrical   13 of 19 items passed
+     pending/slew/func/SS: nothing fails under the pending row: remove the row   (all six slew rows)
+
+Passed besides: size, structure, design, placement, crossings, equiv,
+grid, bench, coverage, parasitics, lvs, corners, macros, power, and the
+checks that followed in the log. The project's own scripts all pass on
+this database: utilization 45.4% (12,197 um2 of cells), spare coverage
+19.45 um, spare area 2.13%, SLVT 4.8%, scan shift through 16 chains of
+12,002 flops, no control output unknown after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - third pass
+     - fourth pass, before the ECO
+   * - port register skew
+     - 77.0 ps at SS, 67.9 at TT, 63.4 at FF
+     - met at every corner
+   * - signal slew over 320 ps
+     - 43 to 50 pins per corner
+     - none
+   * - clock pin slew at TT
+     - 80.5 ps, 17 pins
+     - 72.1 ps, 24 pins (spare flops with no leaf near enough)
+   * - hold at FF
+     - +1.3 ps
+     - -6.4 ps, 15 endpoints
+   * - setup
+     - +16.0 ps
+     - met
+
+The hold misses are port inputs into ``u_slice_s1.fill_line``, captured
+behind slice 1's fill clock gate 57 ps after the input delay's reference
+register; global-route repair had judged them with estimated clock wires.
+The ECO stage's own reading (-7.1 ps) found the same class. The clock
+slew misses are spare flops that the sink moves after the tree could not
+place on a nearer leaf; a buffer near such a group, driven from its own
+leaf, would shorten the leaf wire at the cost of a later clock on spare
+flops only, and is not yet built.
