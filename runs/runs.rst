@@ -100,13 +100,14 @@ of standard cells. A dash marks a figure the run did not reach.
      - full_pass_3.rst
    * - full pass 4
      - 37b23a5 (placement), the commit after bb2cfd4 (clock tree on)
-     - detailed routing running
-     - +0.5 (probe after hold repair at global routing, slow corner)
+     - sign-off of the routed database before the ECO (by hand): slack (hold
+       at FF), clocks (slew at TT) fail
+     - met at sign-off; +0.5 in a probe at global routing
      - 0
-     - +15.0 in the flow after hold repair
+     - -6.4 (sign-off, FF, 15 endpoints)
      - 0
-     - -
-     - -
+     - 0 router markers
+     - 12,197
      - full_pass_4.rst
 
 Function runs

@@ -25,13 +25,18 @@ at every corner. What fails: clock pin slew at TT on leaves of left-over
 sinks (mostly spare flops), one port register 77 ps from the mean clock
 arrival, and signal slew over 320 ps on 43 to 50 pins per corner. The
 `record` check erred because that commit predates `runs/signoff.csv`;
-`make signoff` now records its figures in the same run. Every miss is a
-row of `signoff/pending`. Fixes for all three have landed since and are
-not yet signed off: far clock sinks and late leaves holding port
-registers are moved after the tree is built, global-route repair aims 20%
-inside the slew limit, and an ECO stage repairs the routed database where
-a sign-off mode still misses. A fourth pass with them is running. The
-column "run" names the record in `runs/` and the commit the figure comes
+`make signoff` now records its figures in the same run.
+
+A fourth pass carries the fixes: far clock sinks and late leaves holding
+port registers are moved after the tree, global-route repair aims 20%
+inside the slew limit, and an ECO stage judges the routed database
+(runs/full_pass_4.rst). Its routed database, signed off before the ECO
+(a diagnostic run started by hand, since the ECO stage stopped on a fault
+fixed since), meets port skew at every corner and has no signal slew
+miss; still open are hold at FF (-6.4 ps on 15 port inputs) and clock
+pin slew at TT (72.1 ps on 24 spare flops), each a row of
+`signoff/pending`. The table below is from the third pass. The column
+"run" names the record in `runs/` and the commit the figure comes
 from.
 
 | target | specification | measured | run |
