@@ -162,9 +162,15 @@ the pending list of the third pass:
    FAIL  electrical   13 of 19 items passed
      pending/slew/func/SS: nothing fails under the pending row: remove the row   (all six slew rows)
 
-Passed besides: size, structure, design, placement, crossings, equiv,
-grid, bench, coverage, parasitics, lvs, corners, macros, power, and the
-checks that followed in the log. The project's own scripts all pass on
+Verdict: ``SIGNOFF FAIL rmac (not signed off): 24 passed; failed: slack,
+clocks, electrical, record``. Electrical fails only on the third pass's
+pending rows, under which nothing fails now; ``record`` compares with the
+second pass's recorded row (setup -0.285 ns, hold -0.053 ns), since this
+run did not record. Passed: size, structure, design, placement,
+crossings, equiv, grid, bench, coverage, parasitics, lvs, corners,
+macros, power (141.6 mW), gatesim 24 of 24, ir, exceptions, constrained,
+sdc, rtl, routing, mutants, drc, goals. Figures: setup slack +8.9 ps,
+hold slack -6.4 ps, wire 784,670 um. The project's own scripts all pass on
 this database: utilization 45.4% (12,197 um2 of cells), spare coverage
 19.45 um, spare area 2.13%, SLVT 4.8%, scan shift through 16 chains of
 12,002 flops, no control output unknown after reset.
@@ -199,3 +205,23 @@ slew misses are spare flops that the sink moves after the tree could not
 place on a nearer leaf; a buffer near such a group, driven from its own
 leaf, would shorten the leaf wire at the cost of a later clock on spare
 flops only, and is not yet built.
+
+ECO with its fix, on a copy
+---------------------------
+
+The ECO stage with its fix was started on a copy of the routed database
+(``flow/eco.tcl`` through the flow's ``run`` target at 6 threads, outside
+``make``), to measure its repair and its detailed route:
+
+.. code-block:: text
+
+   [INFO FLW-0962] ECO: 18 misses, 17 of them clock sinks
+   [INFO RSZ-0034] Found 5 slew violations.            (20% margin)
+   [INFO RSZ-0038] Inserted 7 buffers in 5 nets.
+   [INFO RSZ-0094] Found 5 endpoints with setup violations.   (20 ps margin)
+   [INFO RSZ-0051] Resized 4 instances: 2 up, 0 up match, 0 down, 2 VT
+   [INFO RSZ-0046] Found 163 endpoints with hold violations.  (12 ps margin)
+   [INFO RSZ-0032] Inserted 157 hold buffers.
+   [INFO FLW-0951] ECO: 164 cells added, 4 resized, 355 nets to route again.
+
+Its detailed route and the timing after it are not recorded here.
