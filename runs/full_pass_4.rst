@@ -224,4 +224,19 @@ The ECO stage with its fix was started on a copy of the routed database
    [INFO RSZ-0032] Inserted 157 hold buffers.
    [INFO FLW-0951] ECO: 164 cells added, 4 resized, 355 nets to route again.
 
-Its detailed route and the timing after it are not recorded here.
+Its detailed route did not converge, and we stopped it:
+
+.. code-block:: text
+
+   [INFO DRT-0157] Number of guides:     852179
+       Completing 30% with 1138892 violations.
+       elapsed time = 00:21:37, memory = 40231.36 (MB).
+
+The full pass's own detailed route had 5,016 markers at the same point of
+its first iteration. The router took guides for the whole block and
+worked through every region, and the 355 nets stripped of their wires
+were a small part of what it found wrong. So a repair on the routed
+database costs at least a full detailed route here, and as written it
+does not serve. Until the ECO's routing is made truly incremental, the
+last misses have to be fixed before detailed routing: the hold margin at
+global routing, and buffers for the far spare flops after the tree.
