@@ -370,6 +370,10 @@ it, it repairs slew and capacitance 20% inside the limits, then setup and
 hold with margins of 20 and 12 ps, with every other cell locked, and routes
 again only the nets that touch a new or resized cell. Spare cells keep
 their size. Where nothing misses, the routed database goes on unchanged.
+On the fourth pass the repair's detailed route took guides for the whole
+block and did not converge (1.1 million markers 30% through its first
+iteration), so the repair is held off and the stage only reports what
+misses; the last misses are fixed before detailed routing.
 
 Cell and area budget
 --------------------

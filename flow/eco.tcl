@@ -190,7 +190,16 @@ set flagged [eco_clock_risks]
 incr misses $flagged
 utl::info FLW 962 "ECO: $misses misses, $flagged of them clock sinks"
 
-if {$misses > 0} {
+# The repair is held off: its detailed route on the fourth full pass's
+# database took guides for the whole block and stood at 1.1 million markers
+# 30% through its first iteration, at 40 GB. Until its routing is
+# incremental, the stage only reports the misses and keeps the routed
+# database.
+set eco_repair 0
+if {$misses > 0 && !$eco_repair} {
+  utl::warn FLW 966 "ECO: $misses misses left to sign-off, the repair is held off."
+}
+if {$misses > 0 && $eco_repair} {
 # CELLS BEFORE
 set block [ord::get_db_block]
 set before [dict create]
@@ -311,7 +320,7 @@ if {![design_is_routed]} {
   utl::error FLW 952 "ECO: nets are left unrouted."
 }
 
-} else {
+} elseif {$misses == 0} {
   utl::info FLW 963 "ECO: nothing to repair, the routed database is kept."
 }
 
@@ -322,7 +331,7 @@ if {[env_var_exists_and_non_empty FILL_CELLS]} {
 }
 global_connect
 
-if {$misses > 0} {
+if {$misses > 0 && $eco_repair} {
   eco_extract
   eco_report after
 }
