@@ -35,7 +35,9 @@ inside the slew limit, and an ECO stage judges the routed database
 fixed since), meets port skew at every corner and has no signal slew
 miss; still open are hold at FF (-6.4 ps on 15 port inputs) and clock
 pin slew at TT (72.1 ps on 24 spare flops), each a row of
-`signoff/pending`. The table below is from the third pass. The column
+`signoff/pending`. The ECO stage's repair, tried on a copy of that
+database, did not converge in detailed routing, so it is held off and the
+stage only reports what misses. The table below is from the third pass. The column
 "run" names the record in `runs/` and the commit the figure comes
 from.
 
@@ -107,8 +109,8 @@ through global placement, the placement checks of `scripts/`, and
 `signoff run --early` on the placed database.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make eco` (repairs on the routed database, only where a
-sign-off mode misses), `make final` (each stage is kept while its inputs'
+`make route`, `make eco` (judges the routed database in both sign-off
+modes; its repair is held off), `make final` (each stage is kept while its inputs'
 content is unchanged), `make model` (protocol models, outside CI), `make signoff`
 (the layout, the full `signoff run`, and the project's own scripts: final
 utilization, spare coverage, Vt mix, a scan shift simulation through every
