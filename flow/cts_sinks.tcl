@@ -376,3 +376,114 @@ proc clock_rehome {prefix {dry 0}} {
   return $nets
 }
 
+
+# FAR SINK BUFFERS
+# Sinks still more than ::clock_buffer_far from their leaf buffer after the
+# moves above have no leaf near enough to take them: in the fourth full pass
+# 40 such sinks, all but one of them spare flops 50 to 93 um from their leaf
+# buffer, drove the clock pin slew at TT to 72.1 ps (60 allowed) on 24 pins.
+# Each group of them within ::clock_buffer_group of its farthest member gets
+# a buffer of its own at the group's centre, fed from the group's leaf net,
+# so that the leaf wire ends at one buffer input and the group's pins are
+# driven from a few microns. The group is clocked about one buffer delay
+# later; repair after the tree and after global routing sees that. Returns
+# the leaf nets that changed.
+set ::clock_buffer_far 40.0
+set ::clock_buffer_group 30.0
+set ::clock_buffer_master BUFx4_ASAP7_75t_SL
+
+proc clock_far_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::clock_buffer_master]
+  if {$master eq "NULL"} {
+    utl::error FLW 975 "$::clock_buffer_master not found."
+  }
+  # Far sinks by leaf net: register clock pins on nets of core_clk that a
+  # buffer drives.
+  set far [dict create]
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL" || [string match *reg_clk* [$net getName]]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $drivers $name]} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+          lassign [$iterm getAvgXY] found x y
+          set driver [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+      }
+      dict set drivers $name $driver
+    }
+    set driver [dict get $drivers $name]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign $driver lx ly
+    lassign [$clock getAvgXY] found x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+    if {$distance > $::clock_buffer_far} {
+      dict lappend far $name [list $clock $x $y $distance]
+    }
+  }
+
+  set count 0
+  set nets {}
+  dict for {name sinks} $far {
+    set net [$block findNet $name]
+    set sinks [lsort -real -decreasing -index 3 $sinks]
+    while {[llength $sinks] > 0} {
+      # The farthest sink left and every far sink within the group reach
+      # of it form a group.
+      lassign [lindex $sinks 0] seed sx sy
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink clock x y
+        if {abs($x - $sx) + abs($y - $sy) <= $::clock_buffer_group} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+      set cx 0.0
+      set cy 0.0
+      foreach sink $group {
+        lassign $sink clock x y
+        set cx [expr {$cx + $x / [llength $group]}]
+        set cy [expr {$cy + $y / [llength $group]}]
+      }
+      set buffer [odb::dbInst_create $block $master clkbuf_far_$count]
+      set out [odb::dbNet_create $block clknet_far_$count]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      set names {}
+      foreach sink $group {
+        set clock [lindex $sink 0]
+        $clock disconnect
+        $clock connect $out
+        lappend names [[$clock getInst] getName]
+      }
+      $buffer setLocation [expr {int($cx * $dbu)}] [expr {int($cy * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 976 [format "Clock sinks: %s at (%.1f, %.1f) on %s drives %d far sinks, up to %.1f um from the leaf buffer: %s" \
+        [$buffer getName] $cx $cy $name [llength $group] [lindex $group 0 3] [join [lrange $names 0 5] " "]]
+      lappend nets $net $out
+      incr count
+    }
+  }
+  utl::info FLW 977 "Clock sinks: $count buffers for sinks more than $::clock_buffer_far um from their leaf buffer"
+  return $nets
+}

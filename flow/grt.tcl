@@ -13,3 +13,19 @@ set_global_routing_layer_adjustment M2 0.5
 # 409 ps), which global-route estimates had put inside it.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+
+# PORT HOLD MARGIN
+# Global-route repair sees every minimum input delay lowered by
+# ::port_hold_margin (flow/port_hold.tcl), and the delays are put back as
+# soon as it returns, before the stage writes its SDC. The flow's repair
+# procedure is wrapped here, since this step's script calls it after this
+# file is read.
+source [file join [file dirname [file normalize [info script]]] port_hold.tcl]
+if {[info commands flow_repair_timing_helper] eq ""} {
+  rename repair_timing_helper flow_repair_timing_helper
+  proc repair_timing_helper {args} {
+    set saved [port_hold_tighten]
+    flow_repair_timing_helper {*}$args
+    port_hold_restore $saved
+  }
+}

@@ -138,6 +138,7 @@ estimate_parasitics -placement
 source [file join [file dirname [file normalize [info script]]] cts_sinks.tcl]
 set ::clock_relevel 1
 clock_rehome cts
+clock_far_buffers
 global_connect
 detailed_placement
 source $::env(RMAC_SDC)
@@ -151,6 +152,11 @@ estimate_parasitics -placement
 # instance count: the scan chains and macro inputs need many.
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+# Port paths are repaired to ::port_hold_margin more hold slack
+# (flow/port_hold.tcl), and the port budgets are put back after.
+source [file join [file dirname [file normalize [info script]]] port_hold.tcl]
+set port_hold_saved [port_hold_tighten]
 repair_timing_helper -hold -max_buffer_percent 30
+port_hold_restore $port_hold_saved
 detailed_placement
 estimate_parasitics -placement

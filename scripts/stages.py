@@ -14,7 +14,7 @@ STAGES = [
                         "flow/tap*.tcl", "flow/layer_rc.tcl"]),
     ("3", "place", ["flow/place*.tcl", "flow/global_place*.tcl", "flow/detail_place*.tcl", "flow/spares.tcl",
                     "flow/scan_stitch.tcl"]),
-    ("4", "cts", ["flow/*cts*.tcl"]),
+    ("4", "cts", ["flow/*cts*.tcl", "flow/port_hold.tcl"]),
     ("5", "route", ["flow/route*.tcl", "flow/grt*.tcl", "flow/antenna*.tcl"]),
     # The ECO on the routed database writes 5_4_eco.odb and puts it in the
     # place of the flow's 5_route.odb, which the final stage reads.
