@@ -358,7 +358,28 @@ the mean, and a port register more than 35 ps from the mean to a leaf
 within 25 ps of it, up to 90 um away. A late leaf that holds a port
 register takes its buffer's input from a nearby leaf's input net, or from
 the net one buffer above, where that times at least 10 ps better with
-placement parasitics (run record "Fourth full pass").
+placement parasitics (run record "Fourth full pass"). Sinks that are still
+more than 40 um from their leaf buffer after these moves, 40 in the fourth
+pass and all but one of them spare flops, had no leaf near enough and drove
+72 ps of clock pin slew at TT (60 allowed). Each group of them within 30 um
+of its farthest member gets an SLVT BUFx4 of its own at the group's centre,
+fed from the group's leaf, so the leaf wire ends at one buffer input. The
+group is then clocked about one buffer delay later, which repair after the
+tree and after global routing sees.
+
+Hold repair
+-----------
+
+Hold is repaired after the tree with placement parasitics and again after
+global routing, both to 15 ps above zero at the fast corner. A path from a
+data input counts from the mean register arrival, which sign-off measures
+again on the routed database, and often ends behind a clock gate. Its hold
+moved by 21 ps between the global-route estimate and the routed database in
+the fourth pass, against a few ps for register-to-register paths, whose two
+clocks move together, and 15 paths from ``fd_data`` missed by 6.4 ps at FF.
+Both repairs therefore see every minimum input delay lowered by 30 ps, and
+the port budgets are put back, with a check, before each stage writes its
+SDC. Sign-off times the specification's budgets.
 
 ECO on the routed database
 --------------------------
