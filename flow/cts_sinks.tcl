@@ -399,8 +399,10 @@ proc clock_far_buffers {} {
   if {$master eq "NULL"} {
     utl::error FLW 975 "$::clock_buffer_master not found."
   }
-  # Far sinks by leaf net: register clock pins on nets of core_clk that a
-  # buffer drives.
+  # Far sinks by leaf net: register clock pins on ungated core_clk leaves.
+  # Leaves behind a clock gate keep their sinks, since their registers are
+  # on data paths that the clock would then move (merge and fill lines),
+  # and their slew was within the limit in the fourth pass.
   set far [dict create]
   set drivers [dict create]
   foreach inst [$block getInsts] {
@@ -416,7 +418,8 @@ proc clock_far_buffers {} {
     if {![dict exists $drivers $name]} {
       set driver {}
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]
+            && [clock_ungated_core_clock $net]} {
           lassign [$iterm getAvgXY] found x y
           set driver [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         }
