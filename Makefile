@@ -111,6 +111,8 @@ model:
 FINAL := $(RESULTS)/6_final.odb
 FINAL_NETLIST := $(RESULTS)/6_final.v
 
+# Revision A1 is built and judged after A0's checks, and A0's checks run
+# even when A1 cannot be built.
 signoff: final
 	status=0; \
 	signoff run signoff/rmac.toml --record --out build/signoff/rmac || status=1; \
@@ -119,73 +121,206 @@ signoff: final
 	openroad -exit -no_splash -db $(FINAL) scripts/check_vt.tcl || status=1; \
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) --work build/gatesim/scan_shift || status=1; \
 	python3 scripts/reset_x.py $(FINAL_NETLIST) --work build/gatesim/reset_x || status=1; \
+	if $(MAKE) --no-print-directory a1; then \
+		$(MAKE) --no-print-directory signoff_a1 || status=1; \
+	else \
+		echo "FAIL revision A1 was not built"; status=1; \
+	fi; \
 	exit $$status
+
+# A1's checks: sign-off, the same project scripts as A0 (spares without the
+# ones that the ECO took) and the XOR of the non-routing layers against A0.
+signoff_a1:
+	status=0; \
+	signoff run signoff/rmac_a1.toml --record --out build/signoff/rmac_a1 || status=1; \
+	openroad -python scripts/check_floorplan.py $(A1_FINAL) flow/config.mk final || status=1; \
+	openroad -python scripts/check_spares.py $(A1_FINAL) --used $(A1_SPARES) || status=1; \
+	openroad -exit -no_splash -db $(A1_FINAL) scripts/check_vt.tcl || status=1; \
+	python3 scripts/scan_shift.py $(A1_FINAL_NETLIST) --work build/gatesim/a1_scan_shift || status=1; \
+	python3 scripts/reset_x.py $(A1_FINAL_NETLIST) --work build/gatesim/a1_reset_x || status=1; \
+	$(PYTHON_EXE) scripts/xor_layers.py $(RESULTS)/6_final.gds $(A1_RESULTS)/6_final.gds || status=1; \
+	exit $$status
+
+# REVISION A1
+# A metal-only ECO of A0's final database, in a flow work folder of its own.
+# Its sources are A0's with the patches of eco/ applied to a copy. That copy's
+# RTL is synthesized with A0's settings (config.mk takes VERILOG_FILES from
+# the command line) only as the reference of A1's equivalence proof; the
+# layout is A0's, changed by eco/a1_stage.tcl and finished by the flow's own
+# final stage and GDS.
+A1_WORK := build/a1
+A1_SOURCES := $(A1_WORK)/src
+A1_RESULTS := $(A1_WORK)/results/asap7/rmac/base
+A1_FINAL := $(A1_RESULTS)/6_final.odb
+A1_FINAL_NETLIST := $(A1_RESULTS)/6_final.v
+A1_SPARES := $(A1_RESULTS)/5_4_eco_spares.txt
+A1_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(A1_WORK) NUM_CORES=$(CORES) \
+	VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(A1_SOURCES)/rtl/*.sv))"
+# The ECO's procedures; a copy elsewhere can be named for a trial.
+A1_REWIRE_TCL ?= $(CURDIR)/eco/a1_rewire.tcl
+A1_ROUTE_TCL ?= $(CURDIR)/flow/eco_route.tcl
+
+.PHONY: a1 a1_sources a1_build signoff_a1
+
+# The patches are applied to an empty folder each time. The previous copy is
+# kept where the new one equals it, so that its dates do not start another
+# synthesis.
+a1_sources:
+	rm -rf $(A1_WORK)/src.new
+	eco/apply.sh $(A1_WORK)/src.new
+	if diff -r -q $(A1_WORK)/src.new $(A1_SOURCES) >/dev/null 2>&1; then \
+		rm -rf $(A1_WORK)/src.new; \
+	else \
+		rm -rf $(A1_SOURCES) && mv $(A1_WORK)/src.new $(A1_SOURCES); \
+	fi
+
+# A second make reads the copy's file list once the copy exists.
+a1: final a1_sources
+	$(MAKE) --no-print-directory a1_build
+
+a1_build: $(A1_RESULTS)/1_2_yosys.v $(A1_FINAL) $(A1_RESULTS)/6_final.gds
+
+# The flow tracks the RTL's dates but not its own settings, so synthesis is
+# cleared here when either changed.
+$(A1_RESULTS)/1_2_yosys.v: $(wildcard $(A1_SOURCES)/rtl/*.sv) flow/config.mk constraints/rmac.sdc
+	test -n "$(wildcard $(A1_SOURCES)/rtl/*.sv)"
+	rm -f $(A1_RESULTS)/1_* $(A1_RESULTS)/clock_period.txt
+	$(A1_FLOW) $(CURDIR)/$@
+	test -s $@
+
+# ECO stage on A0's final database. It writes A1's database, which takes the
+# place of the routed one in A1's work folder, and the spares it used.
+$(A1_RESULTS)/5_route.odb: $(FINAL) eco/a1_stage.tcl $(A1_REWIRE_TCL) $(A1_ROUTE_TCL)
+	rm -f $(A1_RESULTS)/5_4_eco.odb $(A1_SPARES)
+	A1_START=$(CURDIR)/$(FINAL) A1_SPARES=$(CURDIR)/$(A1_SPARES) A1_REWIRE_TCL=$(A1_REWIRE_TCL) \
+		A1_ROUTE_TCL=$(A1_ROUTE_TCL) $(A1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/a1_stage.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(A1_RESULTS)/5_4_eco.odb
+	test -s $(A1_SPARES)
+	cp $(RESULTS)/6_final.sdc $(A1_RESULTS)/5_route.sdc
+	cp $(A1_RESULTS)/5_4_eco.odb $@
+
+# The flow's own steps, called by name: its file rules would otherwise ask for
+# the earlier stages, which A1 does not have.
+$(A1_FINAL): $(A1_RESULTS)/5_route.odb
+	rm -f $(A1_RESULTS)/6_*
+	$(A1_FLOW) do-finish
+	test -s $@
+	test -s $(A1_FINAL_NETLIST)
+
+$(A1_FINAL_NETLIST): $(A1_FINAL)
+	test -s $@
+
+$(A1_RESULTS)/6_final.gds: $(A1_FINAL)
+	$(A1_FLOW) do-gds
+	test -s $@
 
 # HAND-OFF VIEWS
 # Each Liberty corner is written in an openroad session of its own, from the
 # functional mode of an SDC without set_driving_cell: with several corners
 # loaded the fast model gets the slow clock-to-output, and a driving cell on
 # the clock port is counted into every arc of the model.
+# Both revisions get the same views, A0's in build/views and A1's in
+# build/views/a1, and each view is read back once by a tool that uses it:
+# LEF and Liberty by OpenROAD into an empty design, the netlist with its SPEF
+# and each mode's SDC by OpenSTA, and the GDS by KLayout.
 VIEWS := build/views
+A1_VIEWS := $(VIEWS)/a1
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-VIEW_FILES := $(addprefix $(VIEWS)/rmac,.gds .lef .v .spef) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rmac_$(corner).lib) \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS)/rmac_$(mode).sdc)
-VIEW_RUN = VIEWS_DATABASE=$(CURDIR)/$(FINAL) VIEWS_DIR=$(CURDIR)/$(VIEWS) $(FLOW) run
+view_files = $(addprefix $(1)/rmac,.gds .lef .v .spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(1)/rmac_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(1)/rmac_$(mode).sdc) \
+	$(addprefix $(1)/read/,lef_lib.log gds.log $(foreach mode,$(VIEW_MODES),sta_$(mode).log))
+VIEW_FILES := $(call view_files,$(VIEWS))
+A1_VIEW_FILES := $(call view_files,$(A1_VIEWS))
 
 .PHONY: views
 
-views: final
-	$(MAKE) --no-print-directory $(VIEW_FILES)
+views: final a1
+	$(MAKE) --no-print-directory $(VIEW_FILES) $(A1_VIEW_FILES)
 
-$(VIEWS)/rmac.gds: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	cp $< $@.tmp
-	test -s $@.tmp
-	mv $@.tmp $@
+# The rules of one revision's views: $(1) the views folder, $(2) the flow's
+# results folder, $(3) the name of the variable that runs the flow.
+define view_rules
+$(1)/rmac.gds: $(2)/6_final.gds
+	mkdir -p $(1)
+	cp $$< $$@.tmp
+	test -s $$@.tmp
+	mv $$@.tmp $$@
 
 # The flow writes its netlist from the final database, without physical-only
 # cells, in the step that writes that database.
-$(VIEWS)/rmac.v: $(RESULTS)/6_final.v $(FINAL)
-	mkdir -p $(VIEWS)
-	test ! $(FINAL) -nt $< || { echo "$< is older than $(FINAL)"; exit 1; }
-	cp $< $@.tmp
-	test -s $@.tmp
-	mv $@.tmp $@
+$(1)/rmac.v: $(2)/6_final.v $(2)/6_final.odb
+	mkdir -p $(1)
+	test ! $(2)/6_final.odb -nt $$< || { echo "$$< is older than $(2)/6_final.odb"; exit 1; }
+	cp $$< $$@.tmp
+	test -s $$@.tmp
+	mv $$@.tmp $$@
 
-$(VIEWS)/rmac.lef: $(FINAL) scripts/views_lef.tcl
-	mkdir -p $(VIEWS)
-	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_lef.tcl RUN_LOG_NAME_STEM=views_lef || { rm -f $@; exit 1; }
+$(1)/rmac.lef: $(2)/6_final.odb scripts/views_lef.tcl
+	mkdir -p $(1)
+	VIEWS_DATABASE=$(CURDIR)/$(2)/6_final.odb VIEWS_DIR=$(CURDIR)/$(1) $$($(3)) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/views_lef.tcl RUN_LOG_NAME_STEM=views_lef || { rm -f $$@; exit 1; }
 
 # The flow's own extraction is taken when it is newer than the final
 # database, as it is after a full run.
-$(VIEWS)/rmac.spef: $(FINAL) scripts/views_spef.tcl
-	mkdir -p $(VIEWS)
-	if [ -s $(RESULTS)/6_final.spef ] && [ ! $(FINAL) -nt $(RESULTS)/6_final.spef ]; then \
-		cp $(RESULTS)/6_final.spef $@; \
+$(1)/rmac.spef: $(2)/6_final.odb scripts/views_spef.tcl
+	mkdir -p $(1)
+	if [ -s $(2)/6_final.spef ] && [ ! $(2)/6_final.odb -nt $(2)/6_final.spef ]; then \
+		cp $(2)/6_final.spef $$@; \
 	else \
-		$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_spef.tcl RUN_LOG_NAME_STEM=views_spef; \
-	fi || { rm -f $@; exit 1; }
-	test -s $@
+		VIEWS_DATABASE=$(CURDIR)/$(2)/6_final.odb VIEWS_DIR=$(CURDIR)/$(1) $$($(3)) run \
+			RUN_SCRIPT=$(CURDIR)/scripts/views_spef.tcl RUN_LOG_NAME_STEM=views_spef; \
+	fi || { rm -f $$@; exit 1; }
+	test -s $$@
 
-$(VIEWS)/rmac_model.sdc: constraints/rmac.sdc
-	mkdir -p $(VIEWS)
-	grep -q '^set_driving_cell ' $<
-	! grep -q '^set_driving_cell .*\\$$' $<
-	grep -v '^set_driving_cell ' $< >$@.tmp
-	! grep -q 'set_driving_cell' $@.tmp
-	mv $@.tmp $@
+$(1)/rmac_model.sdc: constraints/rmac.sdc
+	mkdir -p $(1)
+	grep -q '^set_driving_cell ' $$<
+	! grep -q '^set_driving_cell .*\\$$$$' $$<
+	grep -v '^set_driving_cell ' $$< >$$@.tmp
+	! grep -q 'set_driving_cell' $$@.tmp
+	mv $$@.tmp $$@
 
-$(VIEWS)/rmac_%.lib: $(FINAL) $(VIEWS)/rmac.spef $(VIEWS)/rmac_model.sdc scripts/views_lib.tcl
-	VIEWS_CORNER=$* VIEWS_SPEF=$(CURDIR)/$(VIEWS)/rmac.spef VIEWS_SDC=$(CURDIR)/$(VIEWS)/rmac_model.sdc \
-		SIGNOFF_MODE=func $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_lib.tcl \
-		RUN_LOG_NAME_STEM=views_lib_$* || { rm -f $@; exit 1; }
+$(1)/rmac_%.lib: $(2)/6_final.odb $(1)/rmac.spef $(1)/rmac_model.sdc scripts/views_lib.tcl
+	VIEWS_CORNER=$$* VIEWS_SPEF=$(CURDIR)/$(1)/rmac.spef VIEWS_SDC=$(CURDIR)/$(1)/rmac_model.sdc SIGNOFF_MODE=func \
+		VIEWS_DATABASE=$(CURDIR)/$(2)/6_final.odb VIEWS_DIR=$(CURDIR)/$(1) $$($(3)) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/views_lib.tcl RUN_LOG_NAME_STEM=views_lib_$$* || { rm -f $$@; exit 1; }
 
-$(foreach mode,$(VIEW_MODES),$(VIEWS)/rmac_$(mode).sdc): $(VIEWS)/rmac_%.sdc: \
-		$(FINAL) $(VIEWS)/rmac.spef constraints/rmac.sdc scripts/views_sdc.tcl
-	VIEWS_SPEF=$(CURDIR)/$(VIEWS)/rmac.spef VIEWS_SDC=$(CURDIR)/constraints/rmac.sdc SIGNOFF_MODE=$* \
-		$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* || { rm -f $@; exit 1; }
+$(foreach mode,$(VIEW_MODES),$(1)/rmac_$(mode).sdc): $(1)/rmac_%.sdc: \
+		$(2)/6_final.odb $(1)/rmac.spef constraints/rmac.sdc scripts/views_sdc.tcl
+	VIEWS_SPEF=$(CURDIR)/$(1)/rmac.spef VIEWS_SDC=$(CURDIR)/constraints/rmac.sdc SIGNOFF_MODE=$$* \
+		VIEWS_DATABASE=$(CURDIR)/$(2)/6_final.odb VIEWS_DIR=$(CURDIR)/$(1) $$($(3)) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$* || { rm -f $$@; exit 1; }
+
+# READ BACK
+# A log is kept only when its read passed.
+$(1)/read/lef_lib.log: $(1)/rmac.lef $(foreach corner,$(VIEW_CORNERS),$(1)/rmac_$(corner).lib) scripts/views_read.tcl
+	mkdir -p $(1)/read
+	VIEWS_DIR=$(CURDIR)/$(1) VIEWS_CORNERS="$(VIEW_CORNERS)" $$($(3)) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/views_read.tcl RUN_LOG_NAME_STEM=views_read >$$@.tmp 2>&1 \
+		|| { cat $$@.tmp; exit 1; }
+	! grep -E '^\[(WARNING|ERROR)' $$@.tmp
+	mv $$@.tmp $$@
+
+$(1)/read/sta_%.log: $(1)/rmac.v $(1)/rmac.spef $(1)/rmac_%.sdc scripts/views_read_sta.tcl
+	mkdir -p $(1)/read
+	VIEWS_DIR=$(CURDIR)/$(1) VIEWS_MODE=$$* $$($(3)) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/views_read_sta.tcl RUN_LOG_NAME_STEM=views_read_sta_$$* >$$@.tmp 2>&1 \
+		|| { cat $$@.tmp; exit 1; }
+	grep -q '^views: kit libraries read' $$@.tmp
+	! sed -n '/^views: kit libraries read/,$$$$p' $$@.tmp | grep -E '^\[(WARNING|ERROR)'
+	mv $$@.tmp $$@
+
+$(1)/read/gds.log: $(1)/rmac.gds $(1)/rmac.lef scripts/views_read_gds.py
+	mkdir -p $(1)/read
+	$$(PYTHON_EXE) scripts/views_read_gds.py $(1)/rmac.gds $(1)/rmac.lef >$$@.tmp 2>&1 || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call view_rules,$(VIEWS),$(RESULTS),FLOW))
+$(eval $(call view_rules,$(A1_VIEWS),$(A1_RESULTS),A1_FLOW))
 
 ci:
 	.ci/run

@@ -164,22 +164,67 @@ chain 15 holds the ``reg_clk`` domain. ``scan_en`` = 1 selects shift, with
 both clocks at 100 MHz, and opens every clock gate. In the RTL ``scan_out`` is
 tied to 0, so the chains exist only in the netlist.
 
+Spare cells
+===========
+
+The block carries spare NAND, NOR, inverter, AOI, mux, buffer and scan flop
+cells in clusters of about 1 um2, at 2% of the cell area, so that every point
+of the core, over the macros included, lies within 20 um of a spare. Their
+inputs are tied off, and the spare flops are clocked by ``core_clk`` and sit
+on the scan chains. The cluster layout is derived in the plan. Revision A1
+takes some of them, and the spare check records coverage and area for the
+spares that remain.
+
 Hand-off views
 ==============
 
-The Makefile builds these views from the final routed database. They are not
-committed.
+``make views`` builds these views for both revisions from their final routed
+databases, A0's in ``build/views`` and A1's in ``build/views/a1``. They are
+not committed.
 
-* GDS of the block.
-* LEF abstract with the pins on their sides and the routing blockage.
-* Liberty timing model of the block at the slow and fast corners. Paths
-  through the SRAM macros rest on their typical-only view and are estimates.
-* Verilog netlist, final, with spare cells and scan chains.
-* SPEF extracted from the final layout.
-* SDC for each mode, ``func`` and ``shift``.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
 
-Revision A1 is a metal-only change of A0 with the same footprint, pins and
-cell placement, and it comes with its own set of these views.
+   * - View
+     - Contents
+     - Read back by
+   * - ``rmac.gds``
+     - GDS of the block
+     - KLayout (one top cell, the abstract's size)
+   * - ``rmac.lef``
+     - Abstract with the pins on their sides and a blockage on every layer
+       that the block uses, cut open around each signal pin
+     - OpenROAD, into an empty design with the Liberty files
+   * - ``rmac_slow.lib``, ``rmac_typical.lib``, ``rmac_fast.lib``
+     - Timing model at each corner, each written in an OpenROAD run with that
+       corner alone
+     - OpenROAD (every LEF signal pin is a Liberty pin)
+   * - ``rmac.v``
+     - Final netlist with spare cells and scan chains
+     - OpenSTA, linked over the kit's views
+   * - ``rmac.spef``
+     - Parasitics extracted from the final layout
+     - OpenSTA, on that netlist
+   * - ``rmac_func.sdc``, ``rmac_shift.sdc``
+     - Constraints of each mode
+     - OpenSTA, on that netlist
+
+A view that cannot be written or read back fails the target. Paths through
+the SRAM macros rest on their typical-only Liberty view at every corner, so
+the timing models and any timing read from them at the chip level are
+estimates there.
+
+The views handed to the chip are those of the run that signs each revision
+off, and the runs table names that run. Until a run passes sign-off, the
+views are built from the latest full pass and are preliminary.
+
+Revision A1 is a metal-only change of A0 with the same footprint, pins, pin
+order and cell placement, so its LEF and GDS outline and its pins equal A0's.
+Its Liberty, netlist and SPEF differ where its two changes reach, and its SDC
+is written in the same way from its own database. What it changes at the
+ports and registers is given in the section Revision A1 of A1's interface
+specification, which is A0's with the revision's changes applied.
 
 Status
 ======

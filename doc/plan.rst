@@ -612,6 +612,67 @@ A0 already carries what these changes need:
 The control region holds the tracker and the register file, and the grid puts
 several spare clusters within 20 um of both, enough for 30 gates.
 
+A1 build and sign-off
+---------------------
+
+A0's RTL, scripts and database stay as they are. ``make a1`` builds A1 in a
+work folder of its own (``build/a1``) as follows:
+
+* ``eco/apply.sh`` copies A0's RTL, bench, model and interface specification
+  into an empty folder and applies the A1 patches there.
+* That RTL is synthesized with A0's synthesis settings (A0's ``config.mk``,
+  with only the RTL file list given on the command line). The netlist is the
+  reference of A1's equivalence proof and is not placed.
+* The ECO stage (``eco/a1_stage.tcl``) reads A0's final database where A0's
+  flow left it, rewires spare cells and routes the changed nets, lists the
+  spares whose connections changed, and writes A1's database.
+* The flow's own final stage and GDS step then run on that database.
+
+``signoff/rmac_a1.toml`` judges A1 with the same locked limits as A0. Its
+``[frozen]`` table starts from A0's final database and keeps the ports, the
+clock tree, the placement, the base layers, the pin shapes, the pin order and
+the outline, and the wires and vias of V7, M8, V8 and M9. Its goals allow no
+cell to be added, removed, resized or moved. No exception is listed. The
+bench has at most twelve runs, so the two new tests run in the same runs as
+``tracker`` and ``register`` (``+test=tracker,reserve`` and
+``+test=register,flag``).
+
+``make signoff`` runs A1's sign-off and project scripts after A0's, and fails
+if either revision fails. The spare check leaves the spares that the ECO took
+out of its coverage and area figures, so that both are recorded for the
+spares that remain.
+
+Layer XOR
+---------
+
+``scripts/xor_layers.py`` compares A1's GDS with A0's on every layer that is
+not a routing layer, and fails on any polygon or label that differs. The
+routing layers are the signal metals and the vias between them, with their
+pin and label datatypes. The script takes their GDS numbers from the layer
+map of the kit's KLayout technology when it runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - In the XOR
+   * - M1 to M7, V1 to V6
+     - Left out. The ECO routes signals on M2 to M7 (the flow's routing
+       layers) and reaches cell pins on M1.
+   * - V7, M8, V8, M9
+     - Compared. They hold only the top power mesh, which the ECO does not
+       touch because its router stops at M7.
+   * - Cell and base layers (wells, fins, gate, active, threshold implants,
+       V0, cell boundary) and the die area
+     - Compared. A moved, resized, swapped or added cell, filler and decap
+       cells included, shows on them.
+
+The M1 and M2 rails and the M5 to M7 straps share their layers with signal
+wires, so the XOR does not hold them. The grid and drop checks of sign-off
+judge the grid on those layers in A1 as they do in A0. The flow inserts no
+metal fill, so no fill shapes lie on the routing layers.
+
 Protocol models
 ===============
 

@@ -64,6 +64,32 @@ are not kept.
        and the older placed netlist whose tie nets and cells shared names
      - a ``FAIL`` line and exit status 1 in each case (for example ``FAIL reset compile timed out after 10 s``,
        ``FAIL no model for FOO``, ``FAIL reset compile exited with 11: ... 'spare_100_tie' has already been declared``)
+   * - ``scripts/xor_layers.py``
+     - A1 stand-in GDS (see the notes) with the spare ``spare_155_nand2`` moved by one site (0.054 um)
+     - ``FAIL layer 1/0 (cell layer): 2 polygons and 0 labels differ, within (240.840, 72.090) to (241.380, 72.225) um``,
+       the same on 13 more cell layers, V0 and ``BOUNDARY``, ``FAIL layer XOR: 14 failures``, exit status 1
+   * - ``scripts/xor_layers.py``
+     - GDS of the floorplan with one box added on M8
+     - ``FAIL layer 80/0 (M8): 1 polygons and 0 labels differ, within (100.000, 50.000) to (101.000, 50.500) um``,
+       exit status 1; the same box on M2, V1 and M7 alone passes
+   * - ``scripts/xor_layers.py``
+     - a missing GDS
+     - ``FAIL ... not found``, ``FAIL layer XOR: 1 failures``, exit status 1
+   * - ``scripts/check_spares.py``
+     - A1 stand-in database, without ``--used``
+     - ``FAIL spare connections: 1 inputs not tied, clocked or stitched ['spare_155_nand2/A core_rst_n']``
+   * - ``scripts/check_spares.py``
+     - A1 stand-in database, ``--used`` list naming one cell that is not a spare
+     - ``FAIL spares used by the ECO: 2 of 2128, left out below, 1 not spares ['spare_9999_nand2']``, exit status 1
+   * - ``scripts/views_read.tcl``
+     - typical Liberty model with the pin ``lk_valid`` renamed
+     - ``ERROR views: rmac_typical.lib lacks 1 of 2633 pins of the LEF, lk_valid``, exit status 1
+   * - ``scripts/views_read_sta.tcl`` (``make views``)
+     - ``func`` SDC with ``set_load 5 [get_ports lk_vald]`` added
+     - ``[WARNING STA-0366] port 'lk_vald' not found.``, and the target fails
+   * - ``scripts/views_read_gds.py``
+     - the LEF abstract given as the GDS, and a GDS cut off after 100 kB
+     - ``FAIL ... does not begin with a GDSII header``; ``FAIL ... cannot be read: Unexpected end-of-file ...``
 
 Notes
 -----
@@ -84,3 +110,16 @@ Notes
   the reset run covers only both resets from power-up with idle inputs; each
   reset alone and in mid-traffic is the testbench's. ``rsp_err`` is unknown
   after reset and is counted as payload, qualified by ``rsp_valid``.
+* No routed database of the current pass existed when the revision A1
+  scripts were written, so they were run on stand-ins made from its globally
+  placed database (``3_3_place_gp.odb``). That database took A0's place, and
+  A1's was made from it by ``make a1``'s ECO stage with two stub procedures:
+  one that moves the A input of ``spare_155_nand2`` from its tie to
+  ``core_rst_n`` and one that routes nothing. Both GDS files were streamed by
+  the flow's own GDS step. On these stand-ins ``xor_layers.py`` passes
+  (23 non-routing layers equal, 25 s) and ``check_spares.py --used`` passes
+  with the one spare left out. Neither script has yet run on routed
+  databases.
+* The view read-back scripts were run on views written from the same placed
+  database (LEF, slow and typical Liberty, netlist, ``func`` SDC), with a SPEF
+  of one net, since extraction needs routed wires. There they pass.

@@ -5,15 +5,22 @@ import sys
 import numpy
 import odb
 
-if len(sys.argv) != 2:
-    print("usage: openroad -python scripts/check_spares.py DATABASE")
+# A revision's ECO names the spares that it took (--used FILE, one a line);
+# they are left out of every count below.
+if len(sys.argv) not in (2, 4) or sys.argv[2:3] not in ([], ["--used"]):
+    print("usage: openroad -python scripts/check_spares.py DATABASE [--used FILE]")
     sys.stdout.flush()
     os._exit(2)
 
-if not os.path.isfile(sys.argv[1]):
-    print(f"FAIL {sys.argv[1]} not found")
-    sys.stdout.flush()
-    os._exit(1)
+for path in sys.argv[1::2]:
+    if not os.path.isfile(path):
+        print(f"FAIL {path} not found")
+        sys.stdout.flush()
+        os._exit(1)
+used = set()
+if len(sys.argv) == 4:
+    with open(sys.argv[3]) as used_file:
+        used = {line.strip() for line in used_file if line.strip()}
 db = odb.dbDatabase.create()
 odb.read_db(db, sys.argv[1])
 block = db.getChip().getBlock()
@@ -29,7 +36,13 @@ def report(passed, text):
 
 
 # SPARE CELLS
-spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+all_spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+spares = [inst for inst in all_spares if inst.getName() not in used]
+if len(sys.argv) == 4:
+    unknown = sorted(used - {inst.getName() for inst in all_spares})
+    report(bool(used) and not unknown,
+           f"spares used by the ECO: {len(used)} of {len(all_spares)}, left out below, {len(unknown)} not spares "
+           f"{unknown[:4]}")
 clusters = {}
 for inst in spares:
     clusters.setdefault(inst.getName().split("_")[1], []).append(inst)
@@ -70,7 +83,7 @@ for inst in block.getInsts():
         continue
     area = master.getWidth() * master.getHeight() / dbu / dbu
     cell_area += area
-    if inst.getName().startswith("spare_"):
+    if inst.getName().startswith("spare_") and inst.getName() not in used:
         spare_area += area
 share = 100.0 * spare_area / cell_area
 report(share >= 2.0, f"spare area {spare_area:.1f} um2 is {share:.2f}% of {cell_area:.0f} um2 of cells (2% wanted)")

@@ -1,0 +1,61 @@
+# REVISION A1 ON A0'S FINAL DATABASE
+# A0's database is read where A0's flow left it, so its own results stay
+# untouched. The result takes the place of the routed database in A1's work
+# folder, whose final stage and GDS are the flow's.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set start $::env(A1_START)
+log_cmd read_db $start
+log_cmd read_sdc [file rootname $start].sdc
+source $::env(LAYER_PARASITICS_FILE)
+
+source $::env(A1_ROUTE_TCL)
+source $::env(A1_REWIRE_TCL)
+
+# Each spare's pin connections, to find the spares that the ECO took
+proc spare_connections {} {
+  set connections [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set connections [$inst getName] $pins
+  }
+  return $connections
+}
+
+set before [spare_connections]
+
+# EDIT AND ROUTE
+eco_route_begin
+set nets [a1_rewire]
+if {[llength $nets] == 0} {
+  utl::error FLW 970 "A1: the rewire changed no net."
+}
+utl::info FLW 971 "A1: [llength $nets] nets changed by the rewire."
+eco_route $nets
+
+# SPARES TAKEN
+set after [spare_connections]
+set used {}
+dict for {name pins} $before {
+  if {![dict exists $after $name] || [dict get $after $name] ne $pins} {
+    lappend used $name
+  }
+}
+if {[llength $used] == 0} {
+  utl::error FLW 972 "A1: no spare cell was connected."
+}
+set spares_file [open $::env(A1_SPARES) w]
+puts $spares_file [join [lsort $used] \n]
+close $spares_file
+utl::info FLW 973 "A1: [llength $used] spare cells used, listed in $::env(A1_SPARES)."
+
+global_connect
+write_db $::env(RESULTS_DIR)/5_4_eco.odb

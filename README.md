@@ -70,11 +70,17 @@ What is open:
 
 - the three classes above, with their fixes not yet signed off;
 - the hand-off views (`make views`) were made once from the second pass's
-  final database and are not yet judged by a sign-off check;
+  final database and are not yet judged by a sign-off check; `make views`
+  now builds them for both revisions and reads each one back, which has run
+  only on views of a placed database;
 - revision A1: its RTL, bench and interface changes are patches in
   `eco/` that pass design, bench and coverage on a patched copy
-  (runs/a1_function_1.rst); the metal-only ECO on the A0 database, its
-  gate counts, the layer XOR and A1's sign-off are not yet done.
+  (runs/a1_function_1.rst). `make a1` builds A1 from A0's final database,
+  and `make signoff` judges it with its own configuration, the project's
+  scripts and the layer XOR; these have run only on stand-ins made from a
+  placed database, with the ECO's rewire and route steps stubbed. The
+  rewire and route scripts, the gate counts and A1's sign-off are not yet
+  done.
 
 ## Layout of the repository
 
@@ -86,7 +92,8 @@ What is open:
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks (floorplan, macros, pins, power grid, scan, spares, clock tree, repair) |
 | `scripts/` | the project's own checks (floorplan, placement, spares, Vt mix) and flow helpers |
 | `signoff/` | sign-off configuration; `rmac.limits.toml` holds the specification's limits |
-| `eco/` | revision A1 patches on a copy of the A0 sources, and `apply.sh`, which makes that copy |
+| `eco/` | revision A1 patches on a copy of the A0 sources, `apply.sh`, which makes that copy, and the ECO stage on A0's final database |
+| `designs/` | the design description of revision A1, on its patched copy |
 | `doc/` | plan, interface specification, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -114,4 +121,6 @@ modes; its repair is held off), `make final` (each stage is kept while its input
 content is unchanged), `make model` (protocol models, outside CI), `make signoff`
 (the layout, the full `signoff run`, and the project's own scripts: final
 utilization, spare coverage, Vt mix, a scan shift simulation through every
-chain and a four-state reset simulation), `make views` (hand-off views).
+chain and a four-state reset simulation, then the same for revision A1 with
+the layer XOR against A0), `make a1` (revision A1 from A0's final database),
+`make views` (hand-off views of both revisions, each read back once).
