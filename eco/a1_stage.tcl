@@ -36,9 +36,9 @@ set before [spare_connections]
 eco_route_begin
 set nets [a1_rewire]
 if {[llength $nets] == 0} {
-  utl::error FLW 970 "A1: the rewire changed no net."
+  utl::error FLW 980 "A1: the rewire changed no net."
 }
-utl::info FLW 971 "A1: [llength $nets] nets changed by the rewire."
+utl::info FLW 981 "A1: [llength $nets] nets changed by the rewire."
 eco_route $nets
 
 # SPARES TAKEN
@@ -50,12 +50,12 @@ dict for {name pins} $before {
   }
 }
 if {[llength $used] == 0} {
-  utl::error FLW 972 "A1: no spare cell was connected."
+  utl::error FLW 982 "A1: no spare cell was connected."
 }
 set spares_file [open $::env(A1_SPARES) w]
 puts $spares_file [join [lsort $used] \n]
 close $spares_file
-utl::info FLW 973 "A1: [llength $used] spare cells used, listed in $::env(A1_SPARES)."
+utl::info FLW 983 "A1: [llength $used] spare cells used, listed in $::env(A1_SPARES)."
 
 global_connect
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
