@@ -402,7 +402,10 @@ proc clock_far_buffers {} {
   # Far sinks by leaf net: register clock pins on ungated core_clk leaves.
   # Leaves behind a clock gate keep their sinks, since their registers are
   # on data paths that the clock would then move (merge and fill lines),
-  # and their slew was within the limit in the fourth pass.
+  # and their slew was within the limit in the fourth pass. Port registers
+  # keep theirs too: behind a buffer of its own, u_slice_s0.out_from_store
+  # was clocked 67 ps after the mean at global routing (55.5 allowed).
+  set port_registers [clock_port_registers]
   set far [dict create]
   set drivers [dict create]
   foreach inst [$block getInsts] {
@@ -411,7 +414,7 @@ proc clock_far_buffers {} {
     }
     set clock [$inst findITerm CLK]
     set net [$clock getNet]
-    if {$net eq "NULL" || [string match *reg_clk* [$net getName]]} {
+    if {$net eq "NULL" || [string match *reg_clk* [$net getName]] || [dict exists $port_registers [$inst getName]]} {
       continue
     }
     set name [$net getName]
