@@ -159,7 +159,7 @@ A1_FLOW = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 	VERILOG_FILES="$(sort $(wildcard $(CURDIR)/$(A1_SOURCES)/rtl/*.sv))"
 # The ECO's procedures; a copy elsewhere can be named for a trial.
 A1_REWIRE_TCL ?= $(CURDIR)/eco/a1_rewire.tcl
-A1_ROUTE_TCL ?= $(CURDIR)/flow/eco_route.tcl
+A1_ROUTE_TCL ?= $(CURDIR)/eco/eco_route.tcl
 
 .PHONY: a1 a1_sources a1_build signoff_a1
 

@@ -33,13 +33,19 @@ proc spare_connections {} {
 set before [spare_connections]
 
 # EDIT AND ROUTE
-eco_route_begin
+# Global routing's layer adjustments are the flow's, so that the new wires
+# see the same resources as A0's.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+eco_route_begin metal
 set nets [a1_rewire]
 if {[llength $nets] == 0} {
   utl::error FLW 980 "A1: the rewire changed no net."
 }
 utl::info FLW 981 "A1: [llength $nets] nets changed by the rewire."
-eco_route $nets
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+eco_route $nets $route_args
 
 # SPARES TAKEN
 set after [spare_connections]
