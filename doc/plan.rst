@@ -694,6 +694,62 @@ wires, so the XOR does not hold them. The grid and drop checks of sign-off
 judge the grid on those layers in A1 as they do in A0. The flow inserts no
 metal fill, so no fill shapes lie on the routing layers.
 
+Spare-cell mapping
+------------------
+
+The procedure ``a1_rewire`` in ``eco/a1_rewire.tcl`` makes both changes on
+A0's database. It only connects spare cells, moves a few pins and creates
+the nets between them. It returns every net whose pins changed, the tie
+nets of the used spares included, for the routing round that follows.
+
+Tap points are found by register name, since yosys names each flop after
+its register and the flow keeps those names, while abc and the repair
+steps rename combinational nets. Every flop is an SDFH, whose QN is the
+inverse of its state. A tap may take a buffered copy of the register's
+output that repair made, whichever lies nearest its spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - taps
+     - pins moved
+     - logic on spares
+   * - reserve
+     - QN of ``u_tracker.permit``, ``u_tracker.free_entries[5:2]``,
+       ``u_lookup.c_tc[1:0]``
+     - the permit flop's QN and its scan hop (the next flop's SI) go to a
+       net of their own
+     - the permit's old output net, with all its loads, is driven by
+       ``!permit | (free_entries[5:2] == 0 & c_tc != 3)``
+   * - flag
+     - QN of ``u_tracker.ev_poisoned_discarded``, ``u_core_reset.last_n``
+       (the core reset), ``u_regs.word_held[5:0]``; D of
+       ``u_regs.read_hold[16]``
+     - D of a spare flop, D of ``u_regs.read_hold[16]``
+     - a spare flop on ``core_clk`` holds the flag,
+       ``D = !core_rst & (ev_poisoned_discarded | flag)``, and the read hold
+       register's bit 16 takes ``read_word[16] | (word_held == STATUS & flag)``
+
+The read hold register's bit 16 exists in A0, because ID and the event
+counters drive that bit. Its scan hop stays on the permit flop, so the
+chains shift as in A0. Spares are chosen nearest the logic that they join.
+A signal that must travel more than 60 um is carried by spare buffers, the
+first beside its source and the rest at most 140 um apart, because a long
+wire on an x1 output is slow and can exceed the slew limit. On the fifth
+full pass's globally routed database the reserve takes 10 spare gates and
+the flag 10 gates and one flop, of which 5 and 3 are such buffers.
+``scripts/count_a1_spares.py`` counts them from A0's and A1's netlists and
+fails above 30 a change.
+
+In that pass the free count's flops were placed at the west end, near the
+register file that reads them, about 200 um from the permit flop and on a
+clock about 150 ps later than the request table's. The carried count then
+reaches the merge or allocate decision late, and A1 missed setup by 61 ps
+where A0 missed by 6 ps, at global routing (run record "Revision A1 on
+spare cells"). The reserve meets timing as a metal-only change only if A0's
+placement keeps ``u_tracker.free_entries`` near ``u_tracker.permit``.
+
 Protocol models
 ===============
 

@@ -90,6 +90,14 @@ are not kept.
    * - ``scripts/views_read_gds.py``
      - the LEF abstract given as the GDS, and a GDS cut off after 100 kB
      - ``FAIL ... does not begin with a GDSII header``; ``FAIL ... cannot be read: Unexpected end-of-file ...``
+   * - ``scripts/count_a1_spares.py``
+     - A1 netlist with 21 more free spare inverters hung on the reserve's
+       ``a1_reserve_reserve`` net
+     - ``FAIL reserve uses 31 spare gates, more than 30``, exit status 1
+   * - ``scripts/count_a1_spares.py``
+     - A0's netlist given as A1's, and a missing netlist
+     - ``FAIL reserve uses no spare gate; flag uses no spare gate``;
+       ``FAIL cannot read missing.v: ...``
 
 Notes
 -----

@@ -109,6 +109,17 @@ of standard cells. A dash marks a figure the run did not reach.
      - 0 router markers
      - 12,197
      - full_pass_4.rst
+   * - A1 rewire, development
+     - A0 at 0f7f7fc (full pass 5), a1_rewire as committed with the record
+     - spares rewired on the globally routed database, timed with
+       global-routing parasitics in a scratch session; not routed
+     - -61.0 (A0 there: -6.4)
+     - -1,892.9 (A0: -8.5)
+     - +9.8 (FF, as A0)
+     - -
+     - -
+     - A0's (no cell added or resized)
+     - a1_spares_1.rst
 
 Function runs
 -------------

@@ -1,0 +1,161 @@
+Revision A1 on spare cells
+==========================
+
+``a1_rewire`` (``eco/a1_rewire.tcl``) was run on copies of two databases of
+the fifth full pass (commit 0f7f7fc): the placed one (``3_place.odb``) and
+the globally routed one (``5_1_grt.odb``). The routed database did not exist
+yet, so neither the routing round nor sign-off ran on A1. The figures below
+are from the globally routed database.
+
+Spares used
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - logic
+     - carrying buffers
+     - gates
+   * - reserve
+     - ``spare_36_nand2``, ``spare_5_aoi22`` (count halves, beside the
+       count's flops); ``spare_128_mux`` (class, beside ``c_tc``);
+       ``spare_155_nor2``, ``spare_155_mux`` (beside the permit flop)
+     - ``spare_36_buf``, ``spare_43_buf``, ``spare_5_buf``,
+       ``spare_13_buf``, ``spare_128_buf``
+     - 10
+   * - flag
+     - ``spare_6_flop`` (the flag), ``spare_6_aoi22``, ``spare_188_nand2``,
+       ``spare_189_nand2``, ``spare_188_nor2``, ``spare_5_mux``,
+       ``spare_5_nor2``, ``spare_6_mux``
+     - ``spare_65_buf``, ``spare_74_buf``, ``spare_97_buf``
+     - 10 and one flop
+
+The procedure changed 49 nets: 21 new ones, the tie nets of the 12
+clusters used, the permit's old output net, the read hold register's old
+input net and the tapped register outputs. The count script agrees with the procedure's own log::
+
+   change     gates flops  spares
+   reserve       10     0  spare_128_buf spare_128_mux spare_13_buf ...
+   flag          10     1  spare_188_nand2 spare_188_nor2 spare_189_nand2 ...
+   PASS each change uses at most 30 spare gates
+
+Equivalence
+-----------
+
+Sign-off's ``equiv`` compares the final netlist with ``files.synth``, which
+for A1 is the A1 RTL synthesized with A0's settings, and ``rtl`` compares it
+with the A1 RTL. Neither has run on A1 yet. As a development check we
+compared the rewired netlist with the same synthesized A1 netlist in yosys
+and ABC:
+
+* Both netlists were flattened onto the cells' Liberty functions, and every
+  flop, clock gate and macro was cut into inputs (its outputs) and outputs
+  (its pins).
+* Flops were paired by name. The 35 flops that synthesis left unnamed
+  (recoded state machines) were paired by the registers in their fan-in and
+  fan-out, and the flag's spare flop with ``u_regs.poisoned_flag``.
+* ABC's ``cec`` then proved the 23,759 outputs equal: every flop's D and
+  clock pin, the clock gates' and macros' pins and the ports, ``scan_out``
+  aside. With every register paired, equal next states from equal states
+  give equal behaviour from any matched start state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate netlist
+     - reference
+     - result
+   * - A0 placed, not rewired
+     - A0 synthesized
+     - equivalent
+   * - A0 placed, rewired
+     - A1 synthesized
+     - equivalent (42 s in ``cec``)
+   * - A0 globally routed, rewired
+     - A1 synthesized
+     - equivalent (42 s)
+   * - A0 globally routed, not rewired
+     - A1 synthesized
+     - not equivalent at ``u_regs.read_hold[16]`` D
+   * - rewired with the reserve on ``free_entries[3]`` and ``[1]``
+     - A1 synthesized
+     - not equivalent at ``u_host_if.store_tag[4][*]`` D
+
+The check covers functional mode only. The scan hops were kept on their
+flops (the permit flop keeps its hop, the flag's flop keeps its place in
+its chain), but no scan shift simulation has run on A1.
+
+Timing
+------
+
+Both revisions were timed in one scratch session: the whole database was
+routed globally with the flow's layer settings, the edit was made inside an
+incremental global route, and parasitics came from global routing. Clocks
+were propagated, with the flow's SDC of that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - A1
+   * - setup WNS at SS (ps)
+     - -6.4
+     - -61.0
+   * - setup TNS at SS (ps)
+     - -8.5
+     - -1,892.9
+   * - hold WNS at FF (ps)
+     - +9.8
+     - +9.8
+   * - slew and capacitance violations
+     - 2 and 0
+     - 2 and 0, the same pins
+   * - ``u_tracker.request_nonalloc[62]`` D setup (ps)
+     - +132.1
+     - -38.3
+   * - ``u_host_if.store_tag[5][3]`` D setup (ps)
+     - +259.0
+     - -27.0
+   * - ``u_regs.read_hold[16]`` D setup (ps)
+     - +160.0
+     - +69.3
+
+The flag's paths have 69 ps or more to spare. The reserve's do not:
+
+.. code-block:: text
+
+   579.2  clock network delay (propagated)
+   729.3 v u_tracker.free_entries[2]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_R)
+   771.4 ^ spare_5_aoi22/Y
+   871.3 ^ spare_5_buf/Y
+  1012.6 ^ spare_13_buf/Y
+  1071.9 v spare_155_nor2/Y
+  1138.9 v spare_155_mux/Y
+  ...
+  1580.8 v u_tracker.request_nonalloc[47]$_DFFE_PP_/D
+  1536.7 clock network delay (propagated), -61.0 slack
+
+The free count's flops were placed at x = 41 to 45 um, near the register
+file, and the permit flop and the request table at x = 233 to 260 um. The
+count's clock arrives 579 ps after the edge, against 427 ps at the request
+table. The carried count costs about 240 ps of buffered wire, and the
+decision's paths had been repaired for a permit whose QN switches at about
+600 ps. We also tried carrying the four count bits, carrying one decoded
+signal, folding the class in beside the count, and buffer spacings from 60
+to 300 um. With placement parasitics those gave a WNS of -63 to -437 ps,
+and the mapping kept gave -54.6 ps.
+
+A metal-only change cannot move the flops, so the reserve meets A0's
+targets only from an A0 placement that keeps ``u_tracker.free_entries``
+near ``u_tracker.permit``. With the count beside the permit flop, the
+carrying buffers fall away and the decision's added delay is about 170 ps
+in place of 410 ps.
+
+Not run
+-------
+
+The routing round, the routed and final A1 databases, sign-off on A1
+(``equiv``, ``rtl``, timing, frozen, drc, lvs), the layer XOR, and the
+bench on A1's netlist.
