@@ -45,9 +45,27 @@ Equivalence
 
 Sign-off's ``equiv`` compares the final netlist with ``files.synth``, which
 for A1 is the A1 RTL synthesized with A0's settings, and ``rtl`` compares it
-with the A1 RTL. Neither has run on A1 yet. As a development check we
-compared the rewired netlist with the same synthesized A1 netlist in yosys
-and ABC:
+with the A1 RTL. We ran ``signoff run --only equiv`` with a scratch
+configuration that named the A1 netlist, synthesized from the patched copy
+with A0's settings, as ``files.synth`` and the rewired globally routed
+database as ``files.odb``, with A1's ``[[inserted]]`` scan entry:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 128 s
+     1244 of 1244 outputs, 11915 of 11915 registers' next states,
+     11737 of 11737 registers' clocks and edges, and resets and sets,
+     2524 of 2524 macro inputs proved equal to the synthesised netlist
+     note: compared only with scan_en = 0
+
+On the same database without the rewire it fails, as it should::
+
+   fail registers: 207 of 11945 registers' next states differ from the
+     synthesised netlist: u_host_if.store_tag[0][0], ...
+   note: 1 registers of the synthesised netlist have no partner: u_regs.poisoned_flag
+
+While developing, we also compared the rewired netlist with the same
+synthesized A1 netlist in yosys and ABC:
 
 * Both netlists were flattened onto the cells' Liberty functions, and every
   flop, clock gate and macro was cut into inputs (its outputs) and outputs
@@ -156,6 +174,7 @@ in place of 410 ps.
 Not run
 -------
 
-The routing round, the routed and final A1 databases, sign-off on A1
-(``equiv``, ``rtl``, timing, frozen, drc, lvs), the layer XOR, and the
-bench on A1's netlist.
+The routing round, the routed and final A1 databases, sign-off on the
+final A1 database (``equiv`` ran only on the globally routed one, and
+``rtl``, timing, frozen, drc and lvs not at all), the layer XOR, and the
+bench and scan shift simulation on A1's netlist.
