@@ -129,7 +129,8 @@ signoff: final
 	exit $$status
 
 # A1's checks: sign-off, the same project scripts as A0 (spares without the
-# ones that the ECO took) and the XOR of the non-routing layers against A0.
+# ones that the ECO took), the XOR of the non-routing layers against A0 and
+# the spare gates that each change used.
 signoff_a1:
 	status=0; \
 	signoff run signoff/rmac_a1.toml --record --out build/signoff/rmac_a1 || status=1; \
@@ -139,6 +140,7 @@ signoff_a1:
 	python3 scripts/scan_shift.py $(A1_FINAL_NETLIST) --work build/gatesim/a1_scan_shift || status=1; \
 	python3 scripts/reset_x.py $(A1_FINAL_NETLIST) --work build/gatesim/a1_reset_x || status=1; \
 	$(PYTHON_EXE) scripts/xor_layers.py $(RESULTS)/6_final.gds $(A1_RESULTS)/6_final.gds || status=1; \
+	python3 scripts/count_a1_spares.py $(FINAL_NETLIST) $(A1_FINAL_NETLIST) || status=1; \
 	exit $$status
 
 # REVISION A1
