@@ -1,0 +1,125 @@
+Fifth full pass
+===============
+
+A clean clone of main at 3aa13bc on a new machine, with an empty build
+folder, so every stage ran: synthesis, floorplan and placement at 3aa13bc
+(``make place CORES=12``), then the clock tree and routing at each fix below
+(``make route CORES=12`` after a pull; ``scripts/stages.py`` cleared the
+stages whose inputs changed). The pass takes up the two classes that the
+fourth pass left: clock pin slew at TT on far spare flops, and hold at FF on
+port paths into slice 1's fill registers.
+
+Synthesis, floorplan and placement gave the fourth pass's figures and chain
+ends again (the same inputs): core 574.56 x 143.64 um, die 578.88 x
+147.96 um (85,651 um2), chains ending 20.4 to 26.8 um from their scan
+outputs and 48.9 um for the register chain.
+
+Clock tree: far sink buffers
+----------------------------
+
+After the tree, the sink moves and the late-leaf feeds of the fourth pass
+(66 sinks moved, three leaves fed anew, as there), the sinks still more than
+40 um from their leaf buffer get a buffer per group (``clock_far_buffers``
+in ``flow/cts_sinks.tcl``). Each try rebuilt the tree from the same
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - sinks buffered
+     - result
+   * - 2afb309
+     - every leaf driven by a buffer
+     - 84 groups, 50 of them merge and fill line registers behind clock
+       gates, up to 77 um from their leaf; these registers launch into the
+       data macros, so the try was stopped during global routing
+   * - 3059564
+     - ungated ``core_clk`` leaves only
+     - 57 groups; at global routing ``u_slice_s0.out_from_store``, a port
+       register 98 um from its leaf, was clocked 67 ps after the register
+       mean behind its own buffer (55.5 ps allowed); stopped 6 minutes into
+       detailed routing
+   * - the commit after it
+     - ungated leaves, port registers left on their leaf
+     - 56 groups of 1 to 5 sinks, 51 of them spare flops only, up to 93 um
+       from the leaf buffer; ``out_from_store`` 28 ps from the mean
+
+.. code-block:: text
+
+   [INFO FLW-0976] Clock sinks: clkbuf_far_28 at (574.7, 72.2) on clknet_leaf_207_core_clk_regs drives 1 far sinks, up to 92.8 um from the leaf buffer: spare_184_flop
+   [INFO FLW-0976] Clock sinks: clkbuf_far_38 at (127.3, 6.9) on clknet_leaf_319_core_clk_regs drives 3 far sinks, up to 75.6 um from the leaf buffer: spare_257_flop spare_145_flop spare_248_flop
+   [INFO FLW-0977] Clock sinks: 56 buffers for sinks more than 40.0 um from their leaf buffer
+
+Hold repair with the port margin
+--------------------------------
+
+Hold repair after the tree and after global routing now sees every minimum
+input delay lowered by 30 ps (``flow/port_hold.tcl``), and the delays are
+put back before each stage writes its SDC:
+
+.. code-block:: text
+
+   [INFO FLW-0971] Port hold margin: 1369 minimum input delays lowered by 30.0 ps for repair
+   [INFO RSZ-0046] Found 5702 endpoints with hold violations.
+       final |     333 |     223 |            0 |    +2.3% | -21.119 | -21.119 | spare_202_flop/SI
+   [INFO FLW-0973] Port hold margin: 1369 minimum input delays restored
+   ...
+   [INFO RSZ-0046] Found 278 endpoints with hold violations.
+       final |       0 |     290 |            0 |    +0.1% |  15.001 |   0.000 | hw_data[413]
+   [INFO FLW-0973] Port hold margin: 1369 minimum input delays restored
+
+After the tree the repair inserted 223 hold buffers (219 and 214 in the
+two tries before), against 6 in the fourth pass, whose repair stopped at the
+same spare flop's scan input. After global routing it inserted 290 against
+265, and every hold endpoint in the flow's mode reached 15 ps with the
+lowered input delays. The written SDCs hold the specification's minimum
+input delays again (1,369 of them at 0 in ``5_1_grt.sdc``).
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   M2 26.76%  M3 26.04%  M4 15.90%  M5 7.63%  M6 10.06%  M7 0.07%   overflow 0
+   [INFO GRT-0018] Total wirelength: 937622 um
+   [INFO RSZ-0094] Found 35 endpoints with setup violations.
+       final | ... |    0.708 | ... |  0 | u_lookup.t_line\[20\]$_DFF_P_/D
+   4_1_cts   12:20, 2.0 GB peak      5_1_grt   14:03 at 12 threads, 3.5 GB peak
+
+A probe of ``5_1_grt.odb`` (global-route parasitics, each sign-off mode's
+SDC, slow and fast corners loaded together) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - func
+     - +0.7 ps
+     - +38.2 ps
+     - +203.0 ps
+     - +3.6 ps (``u_data_w0_s0.u_macro/wd_in[12]``)
+   * - shift
+     - +407.4 ps
+     - +38.2 ps
+     - +651.7 ps
+     - +15.0 ps
+
+Three slew misses in the probe's view, none on a clock. The dry run of
+the clock sink moves found one sink more than 50 um from its leaf buffer,
+``u_slice_s0.out_from_store`` (98 um, 28 ps from the mean, a port register),
+and no port register more than 45 ps from the mean.
+
+Detailed routing
+----------------
+
+.. code-block:: text
+
+   5_2_route  2:01:21 at 12 threads, 40.0 GB peak (39,954,652 kB)
+   violations after each iteration: 26,767  3,819  2,609  56  4  4  0
+   Total wire length = 785579 um.   Total number of vias = 909342.
+   [INFO ANT-0002] Found 0 net violations.   [INFO ANT-0001] Found 0 pin violations.
