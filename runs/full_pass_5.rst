@@ -123,3 +123,52 @@ Detailed routing
    violations after each iteration: 26,767  3,819  2,609  56  4  4  0
    Total wire length = 785579 um.   Total number of vias = 909342.
    [INFO ANT-0002] Found 0 net violations.   [INFO ANT-0001] Found 0 pin violations.
+
+ECO stage
+---------
+
+The ECO stage (``make final CORES=12``) judged the routed database with
+its own extraction, both corners loaded:
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO func slow: setup 1.9 ps, hold 28.9 ps
+   [INFO FLW-0960] ECO func fast: setup 296.7 ps, hold -1.6 ps
+   [INFO FLW-0961] ECO func: 0 slew and 0 capacitance violations
+   [INFO FLW-0960] ECO shift slow: setup 482.2 ps, hold 28.9 ps
+   [INFO FLW-0960] ECO shift fast: setup 705.0 ps, hold 4.5 ps
+   [INFO FLW-0961] ECO shift: 0 slew and 0 capacitance violations
+   [INFO FLW-0964] ECO: clock sink u_slice_s0.out_from_store$_DFF_P_ on clknet_leaf_318_core_clk_regs, 98.0 um from its leaf buffer, 14 ps from the mean, port register, which a nearer leaf can take
+   [INFO FLW-0962] ECO: 2 misses, 1 of them clock sinks
+   [WARNING FLW-0966] ECO: 2 misses left to sign-off, the repair is held off.
+
+The one hold miss is a scan input, ``u_slice_s1.rsp_data[60]`` SI at
+-1.6 ps, with nine more scan inputs and a macro enable between +0.7 and
++4.5 ps. No port path is among the ten worst; the fourth pass's reading
+here was -7.1 ps on port paths from ``fd_data``. This reading was 5.9 ps
+below sign-off's in the third pass and 0.7 ps below it in the fourth.
+
+A probe at TT (``probe_tt``: TT libraries alone, the stage's SPEF, the
+``func`` SDC) read the clock pin slew of every register:
+
+.. code-block:: text
+
+   PROBE TT clock pins 12057, over 60 ps: 2
+   PROBE TT 74.0 ps spare_262_flop/CLK
+   PROBE TT 60.2 ps spare_140_flop/CLK
+   PROBE TT 59.0 ps spare_251_flop/CLK
+   PROBE TT 57.4 ps spare_174_flop/CLK
+
+The far spare flops of the fourth pass are now under the limit, but two
+spare flops 20 to 30 um from their leaf buffer are over it.
+``spare_262_flop`` sits on ``clknet_leaf_209_core_clk_regs``, whose 14 pins
+include four far sink buffers, so the leaf net still spans 132 um (x = 442
+to 574 um) and its pins near the leaf buffer see the slew of that wire.
+The far buffers shortened the wire behind each far pin but not the leaf
+net in front of it. Placing each far buffer beside its leaf buffer, so
+that the buffer rather than the leaf drives the long wire, is the next
+change to try.
+
+The final stage was started once after the ECO stage and stopped: the stage
+check of a ``git pull`` during it cleared its first outputs, so it ran again
+from the start inside ``make signoff``.
