@@ -161,6 +161,21 @@ proc eco_clock_risks {} {
   return $risks
 }
 
+# THE STAGE'S DATABASE
+# Fill is placed and the database written before any extraction. OpenRCX
+# re-encodes every wire that it extracts and drops the router's patch
+# shapes: written after it, the fifth full pass's database lost them on
+# 89,387 of 89,499 nets, and sign-off's DRC found 38,677 V1 enclosure and
+# 3,072 M3 corner spacing markers, and its LVS 11 M2 wire ends short in the
+# GDS. The judgement below reads a copy in memory and changes nothing that
+# is written.
+if {[env_var_exists_and_non_empty FILL_CELLS]} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
 eco_extract
 eco_report before
 
@@ -194,7 +209,9 @@ utl::info FLW 962 "ECO: $misses misses, $flagged of them clock sinks"
 # database took guides for the whole block and stood at 1.1 million markers
 # 30% through its first iteration, at 40 GB. Until its routing is
 # incremental, the stage only reports the misses and keeps the routed
-# database.
+# database. The repair would also have to start from the database read
+# again, since the extraction above has re-encoded its wires, and write its
+# result itself.
 set eco_repair 0
 if {$misses > 0 && !$eco_repair} {
   utl::warn FLW 966 "ECO: $misses misses left to sign-off, the repair is held off."
@@ -323,16 +340,3 @@ if {![design_is_routed]} {
 } elseif {$misses == 0} {
   utl::info FLW 963 "ECO: nothing to repair, the routed database is kept."
 }
-
-# FILL
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-}
-global_connect
-
-if {$misses > 0 && $eco_repair} {
-  eco_extract
-  eco_report after
-}
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
