@@ -172,3 +172,42 @@ change to try.
 The final stage was started once after the ECO stage and stopped: the stage
 check of a ``git pull`` during it cleared its first outputs, so it ran again
 from the start inside ``make signoff``.
+
+First sign-off: the ECO stage's database
+-----------------------------------------
+
+``make signoff CORES=8`` in the clone at 6e231d7 (the final stage, then
+``signoff run --record``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 873 s
+   PASS  electrical   13 of 13 items passed, 869 s
+   FAIL  lvs          6 of 7 items passed, 836 s
+     fail gds/wires: 11 wires, vias or pins of the database are missing from the GDS: on M2 at 324.336 14.085 um, on M2 at 248.514 15.705 um, ...
+   FAIL  drc          2 of 8 items passed, 1502 s
+     fail rule/M2.S.6: 659 of 'Min. corner-to-corner spacing between two M2 : 20nm' ... stock blocks have none
+     fail rule/M3.S.6: 3072 of 'Min. corner-to-corner spacing between two M3 : 20nm' ... stock blocks have none
+     fail rule/V1.M2.EN.2: 38677 of 'enclosure of V1 by M2 on one side : 5nm' ... stock blocks have none
+     fail rule/V1.S.3: 11 of 'Min. corner-to-corner spacing between two V1 instances ...' ... stock blocks have none
+     fail rule/M2.S.2: 1 of 'Min. spacing between two M2' edges, when one edge is > 36 nm : 25nm' ... stock blocks have none
+
+Hold at FF and signal slew are met: the port hold margin closed the
+fourth pass's port paths, and the ECO stage's -1.6 ps scan input reads
+above zero at sign-off.
+
+DRC and LVS failed on the way the ECO stage wrote its database. The stage
+extracted the routed database with OpenRCX, judged it, and then placed fill
+and wrote it. OpenRCX re-encodes every wire that it extracts and drops the
+router's patch shapes (the small M2 and M3 rectangles at pin access and
+line ends): written out as DEF, the flow's routed database holds 146,574
+``RECT`` patches, and the same database after ``extract_parasitics`` holds
+2,638. The routes of 89,387 of 89,499 nets differed between
+``5_2_route.odb`` and the final DEF. Without the patches, V1 loses its M2
+end enclosure and line ends meet at corners, and the re-encoded paths end
+3 nm short of the database's own shapes at 11 places (a segment
+``( 324330 14085 ) ( 324333 * 0 )``, whose end extension of 0 the GDS
+writer follows). The flow's own final stage writes its database before it
+extracts, and the fourth pass, signed off without the ECO stage's database,
+passed both checks. The ECO stage now places fill and writes its database
+before it extracts (903d556).
