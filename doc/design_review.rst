@@ -20,8 +20,8 @@ the test, model or run that covers it.
   with the RTL's assertions on.
 * ``make model`` runs the two protocol models, and both pass.
 * Layout and timing items name the script or sign-off check that measures
-  them. Their status is from the full sign-off run of the third full pass
-  (run record full_pass_3, commit 17ef04b) unless a row names another run.
+  them. Their status is from the full sign-off run of the fifth full pass
+  (run record full_pass_5, commit 903d556) unless a row names another run.
 
 The status is "covered" where the named test or run exists and passes now,
 "planned" where it still has to run, and "open" where a run has shown the fix
@@ -132,7 +132,7 @@ to be short.
        edges of every channel at 12 um pitch, and on a 28 um grid elsewhere.
      - ``scripts/check_spares.py`` on the placed and final layout
      - covered: passes on the final layout (worst point 19.45 um, spare
-       area 2.14%, run record full_pass_3)
+       area 2.11%, run record full_pass_5)
    * - DR-10
      - Fed at one point a bump at a 50 um pitch, the slices' macro power
        density gives an estimated 3.1 to 3.4% static drop.
@@ -141,8 +141,8 @@ to be short.
        16 um footprint on M9 (about 1.7% by estimate). The grid is sized from
        the macros' current first.
      - sign-off check ``ir``
-     - covered: 1.03% on VDD and 0.92% on VSS, fed at the bump sites (run
-       record full_pass_3)
+     - covered: 1.24% on VDD and 1.14% on VSS, fed at the bump sites (run
+       record full_pass_5)
    * - DR-11
      - Synthesis folds "tracker not full" into the match logic, leaving only
        the high-fanout allocate enable for A1 to cut, which a spare gate
@@ -153,7 +153,11 @@ to be short.
      - Permit register in the RTL with assertions ``a_permit`` and
        ``a_permit_free`` (every run), then the A1 ECO script with sign-off
        checks ``equiv``, ``rtl`` and ``slack`` on A1
-     - covered for the register, A1 ECO planned
+     - covered for the register; open for A1: the ECO maps the reserve onto
+       10 spare gates and ``equiv`` passes on the rewired globally routed
+       database, but the reserve misses setup by 61 ps there, because the
+       free count's flops sit about 200 um from the permit flop (run record
+       a1_spares_1)
    * - DR-12
      - A core reset after the register side has seen the acknowledge clears
        the held read data, and the read returns 0.
@@ -169,8 +173,8 @@ to be short.
        measured synthesis (9,090 um2 at a tracker depth of 24). The core is
        sized for 12,800 um2 of final cells, 574.56 x 143.64 um.
      - ``scripts/check_floorplan.py`` at placement and on the final layout
-     - covered: 45.4% on the final layout (12,157 um2 of cells, run
-       record full_pass_3), within 46 +/- 2%
+     - covered: 45.6% on the final layout (12,320 um2 of cells, run
+       record full_pass_5), within 46 +/- 2%
    * - DR-14
      - A 1.111 ns period rounds to 1.112 ns in simulation, which gives
        57.55 GB/s, below 57.6.
@@ -188,7 +192,7 @@ to be short.
        127 ps; after the RTL changes placement reads -1.1 ps at SS with
        ideal clocks, and the worst tag-macro path (to the allocate permit)
        has +8.3 ps; at sign-off on the routed layout every setup path is met,
-       +16.0 ps at worst (run record full_pass_3)
+       +1.9 ps at worst (run record full_pass_5)
    * - DR-16
      - Port register skew was measured against the port registers' own mean
        arrival.
@@ -197,9 +201,9 @@ to be short.
        ``core_clk`` registers, at every corner.
      - sign-off check ``clocks``
      - covered: every port register within 55.5 ps of the mean at SS, TT
-       and FF on the fourth pass's routed database, after late leaves were
-       fed from near the mean (run record full_pass_4; 77.0 ps at SS in
-       full_pass_3)
+       and FF (48.4, 39.1 and 36.5 ps at worst) at sign-off of the fifth
+       pass, after late leaves were fed from near the mean (run records
+       full_pass_5 and full_pass_4; 77.0 ps at SS in full_pass_3)
    * - SR-1
      - A lookup accepted the cycle after a write-through of the same line
        takes its tag cycle before the write's read slot and returns the old
@@ -341,7 +345,7 @@ Known gaps in verification
 * A random start state before reset is reached only by sign-off's gate-level
   simulation, which ran every bench test on the synthesized and the final
   netlist from three random starts and from all ones, and passed (run
-  record full_pass_3). The RTL runs start from the simulator's initial
+  record full_pass_5). The RTL runs start from the simulator's initial
   values, ``reg_reset`` after 30 cycles without reset.
 * After each reset the bench checks that an access offered at once is served
   correctly, not that it is accepted in the first cycle in which the ready

@@ -211,3 +211,90 @@ writer follows). The flow's own final stage writes its database before it
 extracts, and the fourth pass, signed off without the ECO stage's database,
 passed both checks. The ECO stage now places fill and writes its database
 before it extracts (903d556).
+
+Sign-off
+--------
+
+The same routed database, with the ECO stage's fix, in a second clone at
+903d556 (the routed stages copied, the ECO and final stages run again,
+``make final CORES=8``, then ``make signoff CORES=8``):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 776 s
+     setup/func/SS: 0.00186 ns, u_host_if.fill_tag[0]$_DFFE_PP_/QN to u_lookup.t_line[20]$_DFF_P_/D
+     hold/func/SS: 0.02888 ns ...   (worst hold of all modes and corners: +2.5 ps)
+   PASS  electrical   13 of 13 items passed, 760 s
+   PASS  lvs          7 of 7 items passed, 935 s
+   PASS  drc          3 of 3 items passed, 2114 s
+     note: 95353 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  ir           2 of 2 items passed, 2152 s     VDD 1.24%, VSS 1.14%
+   OPEN  clocks       14 of 16 items passed, 2603 s
+     port_skew/func/SS/core_clk: 0.048411 ns (at most 0.0555); TT 0.039069; FF 0.036461
+     fail slew/func/TT: 74.042 ps (at most 60), spare_262_flop/CLK; 2 of 12002 pins over [open]
+     fail slew/shift/TT: the same [open]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rmac (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in a clone outside the project's workspace. The
+project's own floorplan, spare and Vt scripts pass on the same database:
+utilization 45.6% (12,320 um2 of cells), spare area 2.11% with every point
+within 19.45 um of a spare, SLVT 4.8% of 88,099 cells, 16 scan chains of
+796 to 797 flops and one of 49, 12,002 in all, with no flop off a chain.
+The scan shift and four-state reset simulations were still running when
+this record was written.
+
+Macro clock arrivals against the mean ``core_clk`` register arrival
+(``scripts/macro_clock_spread.tcl``, one corner per session, the final
+database and its SPEF, ``func``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - register mean
+     - macros, earliest and latest
+     - spread
+   * - SS
+     - 442.5 ps
+     - -155.6 ps (``u_data_w2_s0``) to +88.3 ps (``u_data_w3_s3``)
+     - 243.9 ps
+   * - TT
+     - 349.2 ps
+     - -118.5 to +79.7 ps
+     - 198.2 ps
+   * - FF
+     - 300.8 ps
+     - -99.8 to +75.8 ps
+     - 175.6 ps
+
+The four tag macros lie within 31 ps of the mean at SS. The data macros
+spread because each takes its own buffer beside the nearest register leaf,
+and setup and hold into them are met at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fourth pass, before the ECO
+     - fifth pass
+   * - hold at FF
+     - -6.4 ps, 15 port paths
+     - met, +2.5 ps at worst
+   * - clock pin slew at TT
+     - 72.1 ps, 24 pins (far spare flops)
+     - 74.0 ps, 2 pins (spare flops near the leaf buffer of leaves that feed
+       far sink buffers)
+   * - port register skew
+     - met
+     - met, 48.4 ps at SS
+   * - setup
+     - met, +8.9 ps
+     - met, +1.9 ps
+   * - DRC, LVS
+     - pass
+     - pass once the ECO stage writes before extracting
+
+Not run: ``make views`` and revision A1 on this database. The ``make
+signoff`` of the clone goes on to revision A1 after A0's checks; its
+result is not part of this record.

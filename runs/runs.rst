@@ -109,6 +109,16 @@ of standard cells. A dash marks a figure the run did not reach.
      - 0 router markers
      - 12,197
      - full_pass_4.rst
+   * - full pass 5
+     - 3aa13bc (placement), 0f7f7fc (clock tree on), 903d556 (ECO stage and sign-off)
+     - sign-off: SIGNOFF OPEN (clocks: slew at TT on 2 spare flops, pending)
+     - +1.9 (sign-off, worst of both modes and all corners); +0.7 in a probe at global routing
+     - 0
+     - +2.5 (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,980 (sign-off); 12,320 with taps and spares (own script)
+     - full_pass_5.rst
    * - A1 rewire, development
      - A0 at 0f7f7fc (full pass 5), a1_rewire as committed with the record
      - spares rewired on the globally routed database, timed with

@@ -9,78 +9,80 @@ host and merge into hit lines, and the host flushes by context or by address
 range. The block is one flat level, `rmac`, in ASAP7 at 900 MHz at SS, with
 sixteen 256x128 data macros and four 256x64 tag macros in a 4:1 strip.
 
-![final layout](runs/full_pass_3.png)
+![final layout](runs/full_pass_5.png)
 
-The picture is the final database of the third full pass (17ef04b), drawn by
+The picture is the final database of the fifth full pass (903d556), drawn by
 `scripts/layout_png.py`: macros in blue, standard cells by density, spare
 cells in green.
 
 ## Status
 
-**Not signed off.** The latest sign-off is of the third full pass, a
-clean clone of 17ef04b built by `make final` and `make signoff`
-(runs/full_pass_3.rst): `SIGNOFF FAIL rmac (not signed off): 25 passed;
-failed: clocks, electrical, record`. Setup and hold now pass in both modes
-at every corner. What fails: clock pin slew at TT on leaves of left-over
-sinks (mostly spare flops), one port register 77 ps from the mean clock
-arrival, and signal slew over 320 ps on 43 to 50 pins per corner. The
-`record` check erred because that commit predates `runs/signoff.csv`;
-`make signoff` now records its figures in the same run.
+**Not signed off.** The latest sign-off is of the fifth full pass, a clean
+clone of 903d556 built by `make final` and `make signoff`
+(runs/full_pass_5.rst): `SIGNOFF OPEN rmac (not signed off): 26 passed;
+open: clocks`. Every check passes except one item of `clocks`, which
+stands in `signoff/pending`: clock pin slew at TT is 74.0 ps on
+`spare_262_flop` and just over 60 ps on one more spare flop (2 of 12,002
+pins, 60 ps allowed), on leaves whose nets still reach out to the buffers
+of far spare flops. Setup (+1.9 ps), hold (+2.5 ps), port skew at every
+corner, signal slew, DRC and LVS pass, and the project's own scripts all
+pass on the same database. Only SIGNOFF PASS is signed off.
 
-A fourth pass carries the fixes: far clock sinks and late leaves holding
-port registers are moved after the tree, global-route repair aims 20%
-inside the slew limit, and an ECO stage judges the routed database
-(runs/full_pass_4.rst). Its routed database, signed off before the ECO
-(a diagnostic run started by hand, since the ECO stage stopped on a fault
-fixed since), meets port skew at every corner and has no signal slew
-miss; still open are hold at FF (-6.4 ps on 15 port inputs) and clock
-pin slew at TT (72.1 ps on 24 spare flops), each a row of
-`signoff/pending`. The ECO stage's repair, tried on a copy of that
-database, did not converge in detailed routing, so it is held off and the
-stage only reports what misses. The table below is from the third pass. The column
-"run" names the record in `runs/` and the commit the figure comes
-from.
+The fifth pass closed the fourth pass's hold misses at FF (port paths are
+repaired to 30 ps more margin and the budgets put back) and its far spare
+flops' clock slew (a buffer for each group of far sinks). Its first
+sign-off found that the ECO stage wrote its database after extraction,
+which had dropped the router's patch shapes (DRC and LVS failed); the stage
+now writes first. The table below is from the fifth pass. The column "run"
+names the record in `runs/` and the commit the figure comes from.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 900 MHz at SS (constrained at 1110 ps) | sign-off setup slack +16.0 ps, hold +1.3 ps, worst of `func` and `shift` at SS, TT and FF (54,970 timed endpoints) | full_pass_3, 17ef04b |
-| register clock | 100 MHz, asynchronous | crossings 7 of 7 | full_pass_3, 17ef04b |
-| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | sign-off goals, full_pass_3, 17ef04b |
-| hit latency | at most 6 cycles | 5 cycles | sign-off goals, full_pass_3, 17ef04b |
-| cells | about 50,000 (ceiling 100,000) | 66,850 cells in sign-off's size check (buffers and ties aside); 86,574 placed cells in the Vt count | full_pass_3, 17ef04b |
-| die area | at most 85,700 um2 | 85,651 um2 (578.88 x 147.96 um) | full_pass_3, 17ef04b |
-| utilization | 46% | 45.4% of the core (cells 12,157 um2, macros 25,281 um2, core 82,530 um2) | full_pass_3, 17ef04b |
-| SLVT share | at most 35% of cells | 4.8% | full_pass_3, 17ef04b |
-| spare cells | 2% of cell area, every point within 20 um | 2.14%, worst point 19.45 um | full_pass_3, 17ef04b |
-| routing layers | signals on M1 to M7 | M2 to M7; 0 router markers; sign-off's routing check passes | full_pass_3, 17ef04b |
-| static IR drop | within 3% per rail | VDD 1.03%, VSS 0.92%, fed at the bump sites | full_pass_3, 17ef04b |
-| setup and hold in both modes, all corners | sign-off | pass (slack 36 of 36 items) | full_pass_3, 17ef04b |
-| clocks | port registers within 55.5 ps of the mean; clock pin slew at TT at most 60 ps | fails: port skew 77.0 ps at SS, 67.9 at TT, 63.4 at FF (u_lookup.ev_write_through); clock pin slew 80.5 ps at TT on 17 of 12,002 pins | full_pass_3, 17ef04b |
-| electrical | Liberty and SDC limits, a buffer at every port | fails: 50 pins over the 320 ps slew limit at SS (worst 409 ps), 43 at TT, 45 at FF; every port buffered | full_pass_3, 17ef04b |
-| DRC, LVS, antennas | sign-off | DRC passes (0 markers on the windows the deck ran; 95,147 markers in 17 rules that stock blocks also break are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins); antenna not applicable (the kit has no antenna rules), the flow's check finds 0 | full_pass_3, 17ef04b |
-| power | reported | 141.5 mW on the workload at TT | full_pass_3, 17ef04b |
-| testbench | all runs pass | 16 of 16 items pass | full_pass_3, 17ef04b |
-| gate-level simulation | the bench on both netlists | 24 of 24 (12 runs each on the synthesized and the final netlist, from three random starts and all ones) | full_pass_3, 17ef04b |
-| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | full_pass_3, 17ef04b |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is shown unobservable at the ports | full_pass_3, 17ef04b; mutants_2 |
+| core clock | 900 MHz at SS (constrained at 1110 ps) | sign-off setup slack +1.9 ps, hold +2.5 ps, worst of `func` and `shift` at SS, TT and FF (54,970 timed endpoints) | full_pass_5, 903d556 |
+| register clock | 100 MHz, asynchronous | crossings 7 of 7 | full_pass_5, 903d556 |
+| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | sign-off goals, full_pass_5, 903d556 |
+| hit latency | at most 6 cycles | 5 cycles | sign-off goals, full_pass_5, 903d556 |
+| cells | about 50,000 (ceiling 100,000) | 66,850 cells in sign-off's size check (buffers and ties aside); 88,099 placed cells in the Vt count | full_pass_5, 903d556 |
+| die area | at most 85,700 um2 | 85,651 um2 (578.88 x 147.96 um) | full_pass_5, 903d556 |
+| utilization | 46% | 45.6% of the core (cells 12,320 um2, macros 25,281 um2, core 82,530 um2) | full_pass_5, 903d556 |
+| SLVT share | at most 35% of cells | 4.8% | full_pass_5, 903d556 |
+| spare cells | 2% of cell area, every point within 20 um | 2.11%, worst point 19.45 um | full_pass_5, 903d556 |
+| routing layers | signals on M1 to M7 | M2 to M7; 0 router markers; sign-off's routing check passes | full_pass_5, 903d556 |
+| static IR drop | within 3% per rail | VDD 1.24%, VSS 1.14%, fed at the bump sites | full_pass_5, 903d556 |
+| setup and hold in both modes, all corners | sign-off | pass (slack 36 of 36 items) | full_pass_5, 903d556 |
+| clocks | port registers within 55.5 ps of the mean; clock pin slew at TT at most 60 ps | port skew passes (48.4 ps at SS, 39.1 at TT, 36.5 at FF); open: clock pin slew 74.0 ps at TT on 2 of 12,002 pins (spare flops), a row of `signoff/pending` | full_pass_5, 903d556 |
+| electrical | Liberty and SDC limits, a buffer at every port | pass: worst signal slew 316 ps at FF (320 allowed), every port buffered | full_pass_5, 903d556 |
+| DRC, LVS, antennas | sign-off | DRC passes (0 judged markers on the 174 windows the deck ran; 95,353 markers in 17 rules that stock blocks also break are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins); antenna not applicable (the kit has no antenna rules), the flow's check finds 0 | full_pass_5, 903d556 |
+| power | reported | 141.8 mW on the workload at TT | full_pass_5, 903d556 |
+| testbench | all runs pass | 16 of 16 items pass | full_pass_5, 903d556 |
+| gate-level simulation | the bench on both netlists | 24 of 24 (12 runs each on the synthesized and the final netlist, from three random starts and all ones) | full_pass_5, 903d556 |
+| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | full_pass_5, 903d556 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is shown unobservable at the ports | full_pass_5, 903d556; mutants_2 |
 | scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,002 flops shift; no control output unknown | full_pass_3, 17ef04b |
 | protocol models | pass | `make model` passes | protocol models note |
 
 What is open:
 
-- the three classes above, with their fixes not yet signed off;
-- the hand-off views (`make views`) were made once from the second pass's
-  final database and are not yet judged by a sign-off check; `make views`
-  now builds them for both revisions and reads each one back, which has run
-  only on views of a placed database;
-- revision A1: its RTL, bench and interface changes are patches in
-  `eco/` that pass design, bench and coverage on a patched copy
-  (runs/a1_function_1.rst). `make a1` builds A1 from A0's final database,
-  and `make signoff` judges it with its own configuration, the project's
-  scripts and the layer XOR; these have run only on stand-ins made from a
-  placed database, with the ECO's rewire and route steps stubbed. The
-  rewire and route scripts, the gate counts and A1's sign-off are not yet
-  done.
+- clock pin slew at TT on two spare flops (above). The far sink buffers
+  shortened the wire behind each far spare flop, but their leaf nets still
+  run out to those buffers; placing each far buffer beside its leaf buffer
+  is the next change (runs/full_pass_5.rst);
+- the ECO stage's repair is held off, since a detailed route of the whole
+  block follows any change on the routed database (about half a full
+  route, measured on a smaller design); the stage judges and keeps the
+  routed database;
+- the hand-off views (`make views`) build and read back for both
+  revisions, but have run only on views of a placed database;
+- revision A1: its RTL, bench and interface changes are patches in `eco/`
+  that pass design, bench and coverage on a patched copy
+  (runs/a1_function_1.rst). `eco/a1_rewire.tcl` maps both changes onto
+  spare cells (10 spare gates for the reserve, 10 and one spare flop for
+  the flag), and sign-off's `equiv` proves the rewired globally routed
+  database equal to the A1 RTL synthesized (runs/a1_spares_1.rst). The
+  reserve misses setup by 61 ps there: A0 places the free count's flops
+  about 200 um from the permit flop, and a metal-only change cannot move
+  them. The routing round (`eco/eco_route.tcl`), A1's routed database, its
+  sign-off and the layer XOR have not run on the routed A0 database.
 
 ## Layout of the repository
 
