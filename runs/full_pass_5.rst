@@ -241,8 +241,9 @@ project's own floorplan, spare and Vt scripts pass on the same database:
 utilization 45.6% (12,320 um2 of cells), spare area 2.11% with every point
 within 19.45 um of a spare, SLVT 4.8% of 88,099 cells, 16 scan chains of
 796 to 797 flops and one of 49, 12,002 in all, with no flop off a chain.
-The scan shift and four-state reset simulations were still running when
-this record was written.
+The scan shift simulation passes through all 16 chains (12,002 flops,
+208 s) and the four-state reset simulation finds no control output unknown
+after reset (34 s).
 
 Macro clock arrivals against the mean ``core_clk`` register arrival
 (``scripts/macro_clock_spread.tcl``, one corner per session, the final

@@ -58,7 +58,7 @@ names the record in `runs/` and the commit the figure comes from.
 | gate-level simulation | the bench on both netlists | 24 of 24 (12 runs each on the synthesized and the final netlist, from three random starts and all ones) | full_pass_5, 903d556 |
 | coverage | 90% lines and branches | 99.7% lines, 99.3% branches | full_pass_5, 903d556 |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is shown unobservable at the ports | full_pass_5, 903d556; mutants_2 |
-| scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,002 flops shift; no control output unknown | full_pass_3, 17ef04b |
+| scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,002 flops shift; no control output unknown | full_pass_5, 903d556 |
 | protocol models | pass | `make model` passes | protocol models note |
 
 What is open:
