@@ -155,9 +155,12 @@ Function runs
      - mutants_2.rst
    * - CI from a clean clone (``HOME`` empty, ``.ci/run``)
      - 64be581, again at 0fdd347, f8cc17c, bc7524e, 4ca874f and f5924e4;
-       bb2cfd4 with coverage added, and 8b980cb
+       bb2cfd4 with coverage added, 8b980cb, and ad627d1 (the A1 and view
+       targets in the Makefile)
      - passed each time in about 25 minutes (bb2cfd4: 23 minutes at
-       ``CORES=3``; 8b980cb: 25 minutes at ``CORES=4``): lock not applicable outside the project's workspace,
+       ``CORES=3``; 8b980cb: 25 minutes at ``CORES=4``; ad627d1: 32 minutes
+       at ``CORES=4`` beside a sign-off run, every check passing and no
+       make error in its log, whose exit status was not kept): lock not applicable outside the project's workspace,
        design, bench, mutants, coverage (from bb2cfd4), flow to global
        placement, placed checks, early sign-off (exceptions, constrained,
        sdc, placement)
