@@ -20,9 +20,9 @@ cells in green.
 **Not signed off.** The latest sign-off is of the fifth full pass, a clean
 clone of 903d556 built by `make final` and `make signoff`
 (runs/full_pass_5.rst): `SIGNOFF OPEN rmac (not signed off): 26 passed;
-open: clocks`. Every check passes except one item of `clocks`, which
-stands in `signoff/pending`: clock pin slew at TT is 74.0 ps on
-`spare_262_flop` and just over 60 ps on one more spare flop (2 of 12,002
+open: clocks`. Every check that applies passes except two items of `clocks`, which
+stand in `signoff/pending`: clock pin slew at TT in both modes is 74.0 ps on
+`spare_262_flop` and over 60 ps on one more spare flop (2 of 12,002
 pins, 60 ps allowed), on leaves whose nets still reach out to the buffers
 of far spare flops. Setup (+1.9 ps), hold (+2.5 ps), port skew at every
 corner, signal slew, DRC and LVS pass, and the project's own scripts all
