@@ -171,6 +171,32 @@ near ``u_tracker.permit``. With the count beside the permit flop, the
 carrying buffers fall away and the decision's added delay is about 170 ps
 in place of 410 ps.
 
+Routing round on the final A0 database
+--------------------------------------
+
+``make signoff`` in the clone of the fifth full pass (903d556) went on to
+revision A1 after A0's checks: the patched copy, A1's synthesis, then the
+ECO stage (``eco/a1_stage.tcl``) on A0's final database, at 8 threads. The
+rewire made the same choices as above, and the routing round started:
+
+.. code-block:: text
+
+   a1_rewire: reserve uses 10 spare gates and 0 spare flops
+   a1_rewire: flag uses 10 spare gates and 1 spare flops
+   [INFO FLW-0981] A1: 49 nets changed by the rewire.
+   [INFO FLW-0993] ECO route: 0 cells added or resized, 0 moved, 49 nets to route.
+   [INFO DRT-0157] Number of guides:     857992
+   [INFO DRT-0199]   Number of violations = 649.
+   [INFO DRT-0267] cpu time = 06:21:49, elapsed time = 00:50:49, memory = 38681.62 (MB), peak = 40579.29 (MB)
+
+The router's first iteration over the whole die took 51 minutes and
+40.6 GB, longer than that of the block's full route (39 minutes at 12
+threads), and left 649 markers for the later iterations. The round had not
+ended when this was written, so its result, A1's final database and its
+sign-off are not known. A metal-only change of 49 nets thus costs about a
+full detailed route here; routing only the changed nets, with the other
+wires held, would cut that.
+
 Not run
 -------
 
