@@ -383,11 +383,17 @@ proc clock_rehome {prefix {dry 0}} {
 # 40 such sinks, all but one of them spare flops 50 to 93 um from their leaf
 # buffer, drove the clock pin slew at TT to 72.1 ps (60 allowed) on 24 pins.
 # Each group of them within ::clock_buffer_group of its farthest member gets
-# a buffer of its own at the group's centre, fed from the group's leaf net,
-# so that the leaf wire ends at one buffer input and the group's pins are
-# driven from a few microns. The group is clocked about one buffer delay
-# later; repair after the tree and after global routing sees that. Returns
-# the leaf nets that changed.
+# a buffer of its own at the group's centre, so that the group's pins are
+# driven from a few microns. In the fifth full pass that buffer was fed from
+# the group's leaf net: the far pins then met the limit, but the leaf net
+# still ran out to its far buffers (leaf 209 spanned 132 um) and two spare
+# flops beside its leaf buffer saw 74.0 ps at TT. The buffer is now fed from
+# the net that drives the leaf buffer (one level up the tree), so that the
+# leaf net spans only its near pins and the long wire ends at one buffer
+# input, which only the electrical slew limit binds. The group is clocked
+# about as late as the leaf's own sinks (one buffer after the same net);
+# repair after the tree and after global routing sees the difference.
+# Returns the nets that changed.
 set ::clock_buffer_far 40.0
 set ::clock_buffer_group 30.0
 set ::clock_buffer_master BUFx4_ASAP7_75t_SL
@@ -424,7 +430,11 @@ proc clock_far_buffers {} {
         if {[$iterm isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]
             && [clock_ungated_core_clock $net]} {
           lassign [$iterm getAvgXY] found x y
-          set driver [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+          set parent [[[$iterm getInst] findITerm A] getNet]
+          if {$parent eq "NULL"} {
+            utl::error FLW 978 "Leaf buffer [[$iterm getInst] getName] of $name has no input net."
+          }
+          set driver [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $parent]
         }
       }
       dict set drivers $name $driver
@@ -447,6 +457,7 @@ proc clock_far_buffers {} {
   set nets {}
   dict for {name sinks} $far {
     set net [$block findNet $name]
+    set parent [lindex [dict get $drivers $name] 2]
     set sinks [lsort -real -decreasing -index 3 $sinks]
     while {[llength $sinks] > 0} {
       # The farthest sink left and every far sink within the group reach
@@ -473,7 +484,7 @@ proc clock_far_buffers {} {
       set buffer [odb::dbInst_create $block $master clkbuf_far_$count]
       set out [odb::dbNet_create $block clknet_far_$count]
       $out setSigType CLOCK
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm A] connect $parent
       [$buffer findITerm Y] connect $out
       set names {}
       foreach sink $group {
@@ -484,9 +495,9 @@ proc clock_far_buffers {} {
       }
       $buffer setLocation [expr {int($cx * $dbu)}] [expr {int($cy * $dbu)}]
       $buffer setPlacementStatus PLACED
-      utl::info FLW 976 [format "Clock sinks: %s at (%.1f, %.1f) on %s drives %d far sinks, up to %.1f um from the leaf buffer: %s" \
-        [$buffer getName] $cx $cy $name [llength $group] [lindex $group 0 3] [join [lrange $names 0 5] " "]]
-      lappend nets $net $out
+      utl::info FLW 976 [format "Clock sinks: %s at (%.1f, %.1f) on %s (above leaf %s) drives %d far sinks, up to %.1f um from the leaf buffer: %s" \
+        [$buffer getName] $cx $cy [$parent getName] $name [llength $group] [lindex $group 0 3] [join [lrange $names 0 5] " "]]
+      lappend nets $net $parent $out
       incr count
     }
   }
