@@ -384,16 +384,17 @@ proc clock_rehome {prefix {dry 0}} {
 # buffer, drove the clock pin slew at TT to 72.1 ps (60 allowed) on 24 pins.
 # Each group of them within ::clock_buffer_group of its farthest member gets
 # a buffer of its own at the group's centre, so that the group's pins are
-# driven from a few microns. In the fifth full pass that buffer was fed from
-# the group's leaf net: the far pins then met the limit, but the leaf net
-# still ran out to its far buffers (leaf 209 spanned 132 um) and two spare
-# flops beside its leaf buffer saw 74.0 ps at TT. The buffer is now fed from
-# the net that drives the leaf buffer (one level up the tree), so that the
-# leaf net spans only its near pins and the long wire ends at one buffer
-# input, which only the electrical slew limit binds. The group is clocked
-# about as late as the leaf's own sinks (one buffer after the same net);
-# repair after the tree and after global routing sees the difference.
-# Returns the nets that changed.
+# driven from a few microns. In the fifth pass those buffers hung on the
+# leaf net, which then still ran out to them (leaf 209 spanned 132 um), and
+# two spare flops beside the leaf buffer saw 74.0 ps at TT. Fed from the net
+# above the leaf instead, the long wires loaded the upper tree: slew at the
+# far buffers' inputs reached 421 ps at SS, their sinks came up to 225 ps
+# after the mean, and hold repair left -95 ps. So each leaf with far sinks
+# now also gets a trunk buffer beside its leaf buffer: the leaf net ends at
+# that buffer's input a few microns away, and the trunk buffer alone drives
+# the long wires to the group buffers. Far sinks are clocked about two buffer
+# delays after the leaf's own; repair after the tree and after global
+# routing sees that. Returns the nets that changed.
 set ::clock_buffer_far 40.0
 set ::clock_buffer_group 30.0
 set ::clock_buffer_master BUFx4_ASAP7_75t_SL
@@ -430,11 +431,7 @@ proc clock_far_buffers {} {
         if {[$iterm isOutputSignal] && [regexp {^(BUF|CLKBUF)} [[[$iterm getInst] getMaster] getName]]
             && [clock_ungated_core_clock $net]} {
           lassign [$iterm getAvgXY] found x y
-          set parent [[[$iterm getInst] findITerm A] getNet]
-          if {$parent eq "NULL"} {
-            utl::error FLW 978 "Leaf buffer [[$iterm getInst] getName] of $name has no input net."
-          }
-          set driver [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $parent]
+          set driver [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         }
       }
       dict set drivers $name $driver
@@ -454,10 +451,23 @@ proc clock_far_buffers {} {
   }
 
   set count 0
+  set trunks 0
   set nets {}
   dict for {name sinks} $far {
     set net [$block findNet $name]
-    set parent [lindex [dict get $drivers $name] 2]
+    lassign [dict get $drivers $name] lx ly
+
+    # Trunk buffer beside the leaf buffer
+    set trunk [odb::dbInst_create $block $master clkbuf_far_trunk_$trunks]
+    set trunk_net [odb::dbNet_create $block clknet_far_trunk_$trunks]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $net
+    [$trunk findITerm Y] connect $trunk_net
+    $trunk setLocation [expr {int($lx * $dbu)}] [expr {int($ly * $dbu)}]
+    $trunk setPlacementStatus PLACED
+    lappend nets $net $trunk_net
+    incr trunks
+
     set sinks [lsort -real -decreasing -index 3 $sinks]
     while {[llength $sinks] > 0} {
       # The farthest sink left and every far sink within the group reach
@@ -484,7 +494,7 @@ proc clock_far_buffers {} {
       set buffer [odb::dbInst_create $block $master clkbuf_far_$count]
       set out [odb::dbNet_create $block clknet_far_$count]
       $out setSigType CLOCK
-      [$buffer findITerm A] connect $parent
+      [$buffer findITerm A] connect $trunk_net
       [$buffer findITerm Y] connect $out
       set names {}
       foreach sink $group {
@@ -495,12 +505,12 @@ proc clock_far_buffers {} {
       }
       $buffer setLocation [expr {int($cx * $dbu)}] [expr {int($cy * $dbu)}]
       $buffer setPlacementStatus PLACED
-      utl::info FLW 976 [format "Clock sinks: %s at (%.1f, %.1f) on %s (above leaf %s) drives %d far sinks, up to %.1f um from the leaf buffer: %s" \
-        [$buffer getName] $cx $cy [$parent getName] $name [llength $group] [lindex $group 0 3] [join [lrange $names 0 5] " "]]
-      lappend nets $net $parent $out
+      utl::info FLW 976 [format "Clock sinks: %s at (%.1f, %.1f) behind %s on %s drives %d far sinks, up to %.1f um from the leaf buffer: %s" \
+        [$buffer getName] $cx $cy [$trunk getName] $name [llength $group] [lindex $group 0 3] [join [lrange $names 0 5] " "]]
+      lappend nets $out
       incr count
     }
   }
-  utl::info FLW 977 "Clock sinks: $count buffers for sinks more than $::clock_buffer_far um from their leaf buffer"
+  utl::info FLW 977 "Clock sinks: $count group buffers behind $trunks trunk buffers for sinks more than $::clock_buffer_far um from their leaf buffer"
   return $nets
 }
