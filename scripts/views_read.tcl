@@ -26,22 +26,27 @@ if {$master eq "NULL"} {
 set lef_pins {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] ni {POWER GROUND}} {
-    lappend lef_pins [$mterm getName]
+    dict set lef_pins [$mterm getName] [string tolower [$mterm getIoType]]
   }
 }
 set failures 0
 foreach corner $corners {
   set missing {}
-  foreach pin $lef_pins {
-    if {[llength [get_lib_pins -quiet "rmac_$corner/rmac/$pin"]] == 0} {
+  set turned {}
+  dict for {pin direction} $lef_pins {
+    set lib_pin [get_lib_pins -quiet "rmac_$corner/rmac/$pin"]
+    if {[llength $lib_pin] == 0} {
       lappend missing $pin
+    } elseif {[get_property $lib_pin direction] ne $direction} {
+      lappend turned $pin
     }
   }
-  if {[llength $missing] > 0} {
-    puts "ERROR views: rmac_$corner.lib lacks [llength $missing] of [llength $lef_pins] pins of the LEF, [lrange $missing 0 3]"
+  if {[llength $missing] > 0 || [llength $turned] > 0} {
+    puts "ERROR views: rmac_$corner.lib lacks [llength $missing] of [dict size $lef_pins] pins of the LEF\
+      and gives [llength $turned] another direction, [lrange [concat $missing $turned] 0 3]"
     incr failures
   } else {
-    puts "views: rmac_$corner.lib has every one of the [llength $lef_pins] signal pins of rmac.lef"
+    puts "views: rmac_$corner.lib has every one of the [dict size $lef_pins] signal pins of rmac.lef, in its direction"
   }
 }
 if {$failures > 0} {
