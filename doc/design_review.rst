@@ -153,11 +153,13 @@ to be short.
      - Permit register in the RTL with assertions ``a_permit`` and
        ``a_permit_free`` (every run), then the A1 ECO script with sign-off
        checks ``equiv``, ``rtl`` and ``slack`` on A1
-     - covered for the register; open for A1: the ECO maps the reserve onto
-       10 spare gates and ``equiv`` passes on the rewired globally routed
-       database, but the reserve misses setup by 61 ps there, because the
-       free count's flops sit about 200 um from the permit flop (run record
-       a1_spares_1)
+     - covered for the register; open for A1 until its routed database
+       signs off. A reserve decoded from the count missed setup by 61 ps at
+       global routing, because the free count's flops sit about 200 um from
+       the permit flop (run record a1_spares_1). The reserve is now a register
+       of its own on a spare flop, ``equiv`` passes on the rewired globally
+       routed database, and A1's setup WNS there equals A0's (run record
+       a1_reserve_1)
    * - DR-12
      - A core reset after the register side has seen the acknowledge clears
        the held read data, and the read returns 0.

@@ -619,12 +619,12 @@ RTL, and signs off at A0's targets.
 
 A0 already carries what these changes need:
 
-* A free-entry count register, read in the status register, so the reserve
-  needs only a compare on its upper bits.
+* A free-entry count register, read in the status register, from which the
+  reserve is compared.
 * An allocate permit register of its own (tracker not full, from the
   next-state count), whose output enters the merge or allocate decision. A1
-  gates that one net with the registered class and count bits, away from the
-  compare path.
+  gates that one net with the registered class and a reserve register loaded
+  the same way, away from the compare path.
 * The traffic class carried to the allocate decision and on to ``fr_tc``.
 * The poisoned-discard counter, whose increment is the flag's set event.
 * A reserved status bit that reads 0, in a bit position that other registers
@@ -706,7 +706,10 @@ Tap points are found by register name, since yosys names each flop after
 its register and the flow keeps those names, while abc and the repair
 steps rename combinational nets. Every flop is an SDFH, whose QN is the
 inverse of its state. A tap may take a buffered copy of the register's
-output that repair made, whichever lies nearest its spare.
+output that repair made, whichever lies nearest its spare. The allocate
+decision is the one combinational tap. It is taken from the D input of the
+allocate event register, whose next state is ``!core_rst & allocate``,
+ahead of the buffers that carry it to that register.
 
 .. list-table::
    :header-rows: 1
@@ -716,12 +719,17 @@ output that repair made, whichever lies nearest its spare.
      - pins moved
      - logic on spares
    * - reserve
-     - QN of ``u_tracker.permit``, ``u_tracker.free_entries[5:2]``,
-       ``u_lookup.c_tc[1:0]``
+     - QN of ``u_tracker.permit``, ``u_tracker.free_entries[5:0]``,
+       ``u_lookup.c_install``, ``u_lookup.c_tc[1:0]``,
+       ``u_core_reset.last_n``; D of ``u_tracker.ev_allocate``
+       (``!core_rst & allocate``) ahead of its repair buffers
      - the permit flop's QN and its scan hop (the next flop's SI) go to a
-       net of their own
-     - the permit's old output net, with all its loads, is driven by
-       ``!permit | (free_entries[5:2] == 0 & c_tc != 3)``
+       net of their own; D of a spare flop
+     - a spare flop on ``core_clk`` holds the reserve,
+       ``D = !core_rst & (allocate ? sum < 5 : sum < 4)`` with ``sum`` the
+       count plus ``c_install`` without wrap, and the permit's old output
+       net, with all its loads, is driven by
+       ``!permit | (reserve & c_tc != 3)``
    * - flag
      - QN of ``u_tracker.ev_poisoned_discarded``, ``u_core_reset.last_n``
        (the core reset), ``u_regs.word_held[5:0]``; D of
@@ -737,18 +745,23 @@ chains shift as in A0. Spares are chosen nearest the logic that they join.
 A signal that must travel more than 60 um is carried by spare buffers, the
 first beside its source and the rest at most 140 um apart, because a long
 wire on an x1 output is slow and can exceed the slew limit. On the fifth
-full pass's globally routed database the reserve takes 10 spare gates and
-the flag 10 gates and one flop, of which 5 and 3 are such buffers.
+full pass's globally routed database the reserve takes 22 spare gates and
+one flop, and the flag 10 gates and one flop, of which 5 and 3 are such
+buffers.
 ``scripts/count_a1_spares.py`` counts them from A0's and A1's netlists and
 fails above 30 a change.
 
 In that pass the free count's flops were placed at the west end, near the
 register file that reads them, about 200 um from the permit flop and on a
-clock about 150 ps later than the request table's. The carried count then
-reaches the merge or allocate decision late, and A1 missed setup by 61 ps
-where A0 missed by 6 ps, at global routing (run record "Revision A1 on
-spare cells"). The reserve meets timing as a metal-only change only if A0's
-placement keeps ``u_tracker.free_entries`` near ``u_tracker.permit``.
+clock about 150 ps later than the request table's. A decode of the current
+count, carried to the merge or allocate decision, reached it late, and A1
+missed setup by 61 ps where A0 missed by 6 ps, at global routing (run
+record "Revision A1 on spare cells"). The reserve is therefore a register
+like the permit. Both of its outcomes are decoded beside the count early in
+the cycle and carried to a spare flop beside the source of the allocate
+decision, which only selects one. The decision then sees register outputs
+alone, and A1's setup WNS equals A0's there (run record "Revision A1
+reserve register").
 
 Protocol models
 ===============

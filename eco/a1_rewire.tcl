@@ -76,6 +76,18 @@ proc a1_copies {net} {
   return $copies
 }
 
+# Net ahead of the repair buffers that drive net, or net itself
+proc a1_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [a1_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [a1_pin_net [$driver getInst] A]
+  }
+  error "a1_rewire: no source of net [$net getName] within 64 buffers"
+}
+
 proc a1_nearest_copy {net x y} {
   set best $net
   set best_distance 1e18
@@ -332,22 +344,24 @@ proc a1_rewire {{spares_file ""}} {
   set ::a1_pool [a1_free_spares $::a1_block]
   set ::a1_reach 140.0
   set ::a1_near 60.0
-  foreach role {buf nand2 nor2 aoi22 mux flop} {
+  foreach role {buf inv nand2 nor2 aoi22 mux flop} {
     if {![dict exists $::a1_pool $role]} {
       error "a1_rewire: no free spare $role"
     }
   }
 
   # ALLOCATION RESERVE
-  # Every load of the allocate permit register takes allocate_permit
-  # instead, so the permit flop's output net gets a new driver:
-  #   !allocate_permit = !permit | (free_entries[5:2] == 0 & c_tc != 3)
-  # The flop's QN moves to a net of its own, with its scan hop.
+  # A spare flop holds the reserve, loaded from the next-state count like the
+  # permit, and every load of the permit takes allocate_permit instead:
+  #   !allocate_permit = !permit | (reserve & c_tc != 3)
+  # The permit flop's QN moves to a net of its own, with its scan hop.
   set permit [a1_flop u_tracker.permit]
   set permit_loads [a1_pin_net $permit QN]
-  foreach bit {2 3 4 5} {
+  foreach bit {0 1 2 3 4 5} {
     set free_n($bit) [a1_pin_net [a1_flop u_tracker.free_entries\[$bit\]] QN]
   }
+  set install_n [a1_pin_net [a1_flop u_lookup.c_install] QN]
+  set core_reset [a1_pin_net [a1_flop u_core_reset.last_n] QN]
   foreach bit {0 1} {
     set class_n($bit) [a1_pin_net [a1_flop u_lookup.c_tc\[$bit\]] QN]
   }
@@ -357,17 +371,44 @@ proc a1_rewire {{spares_file ""}} {
   foreach iterm $scan_hop {
     a1_connect $iterm $permit_n
   }
-  # The free count's flops may sit far from the permit flop, on a later
-  # clock, while the permit's loads take the merge or allocate decision late
-  # in the cycle. The count's two halves are therefore decoded beside its
-  # flops and carried by buffers to the last two gates, beside the permit
-  # flop, whose loads they drive:
-  #   !allocate_permit = !permit | (free_entries[5:2] == 0 & c_tc != 3)
+
+  # The count's flops may sit far from the permit flop, on a later clock,
+  # while the allocate decision comes late in the cycle. Both outcomes are
+  # therefore decoded beside the count, reset folded in, from the count plus
+  # the install without wrap:
+  #   kept = !core_rst & count + install < 4
+  #   taken = !core_rst & count + install < 5
+  # The allocate selects one beside the source of the allocate event
+  # register's D (!core_rst & allocate), where the reserve flop is taken.
+  set at_count [list [a1_centre [a1_flop u_tracker.free_entries\[0\]]]]
+  set allocate [a1_source [a1_pin_net [a1_flop u_tracker.ev_allocate] D]]
+  set at_allocate [list [a1_net_point $allocate]]
+  set flop [a1_take_spare flop {*}[lindex $at_allocate 0]]
+  set reserve_n [a1_pin_net $flop QN]
+  a1_log reserve flop $flop
+  set reserve [a1_build reserve [list \
+    [list high_n nand2 [dict create A [list tap $free_n(5)] B [list tap $free_n(4)]] {}] \
+    [list high_live nor2 [dict create A [list gate high_n] B [list far $core_reset]] {}] \
+    [list upper_n nand2 [dict create A [list gate high_live] B [list tap $free_n(3)]] {}] \
+    [list install inv [dict create A [list tap $install_n]] $at_count] \
+    [list low_n nand2 [dict create A [list tap $free_n(1)] B [list tap $free_n(0)]] {}] \
+    [list low_clear nor2 [dict create A [list gate low_n] B [list gate install]] {}] \
+    [list taken_n nor2 [dict create A [list tap $free_n(2)] B [list gate low_clear]] {}] \
+    [list taken nor2 [dict create A [list gate upper_n] B [list gate taken_n]] {}] \
+    [list low_three nor2 [dict create A [list tap $free_n(1)] B [list tap $free_n(0)]] {}] \
+    [list kept_room nand2 [dict create A [list gate low_three] B [list gate install]] {}] \
+    [list kept_n nand2 [dict create A [list tap $free_n(2)] B [list gate kept_room]] {}] \
+    [list kept nor2 [dict create A [list gate upper_n] B [list gate kept_n]] {}] \
+    [list allocate_n inv [dict create A [list tap $allocate]] $at_allocate] \
+    [list next mux [dict create A1 [list tap $allocate] A2 [list gate taken] \
+      B1 [list gate allocate_n] B2 [list gate kept]] $at_allocate]]]
+  a1_connect [$flop findITerm D] [dict get $reserve next]
+
+  # The reserve and the class meet the permit beside the permit flop, so
+  # only registers feed the gate that drives the permit's loads.
   set at_permit [list [a1_centre $permit]]
   a1_build reserve [list \
-    [list upper_n nand2 [dict create A [list tap $free_n(5)] B [list tap $free_n(4)]] {}] \
-    [list lower_n aoi22 [dict create A1 [list tap $free_n(3)] A2 [list tap $free_n(2)]] {}] \
-    [list reserve nor2 [dict create A [list gate upper_n] B [list gate lower_n]] $at_permit] \
+    [list reserve inv [dict create A [list net $reserve_n]] $at_permit] \
     [list other_class mux [dict create A1 [list tap $class_n(1)] A2 [list tap $class_n(1)] \
       B1 [list tap $class_n(0)] B2 [list tap $class_n(0)]] {}] \
     [list refuse mux [dict create A1 [list net $permit_n] A2 [list net $permit_n] \

@@ -18,22 +18,24 @@
    input  logic [3:0]  c_epoch,
    input  logic [5:0]  c_id,
    output logic        install_commit,
-@@ -93,6 +94,8 @@
+@@ -93,8 +94,11 @@
    logic [5:0]       free_index;
    logic             free_found;
    logic             permit;                // allocate permit, from the next-state count
-+  logic             reserve;               // fewer than four entries free
++  logic             reserve;               // fewer than four entries free, from the next-state count
 +  logic             allocate_permit;       // permit after the class 3 reserve
    logic [5:0]       free_kept;             // next count without an allocation
    logic [5:0]       free_taken;            // next count with one
++  logic [6:0]       free_sum;              // count and install, without wrap
    logic             miss;
-@@ -166,15 +169,20 @@
+   logic             merge;
+   logic             allocate;
+@@ -166,15 +170,19 @@
      end
    end
  
 +  // CLASS 3 RESERVE
 +  // Both inputs come from registers, so the gate stays off the compare path.
-+  assign reserve = free_entries[5:2] == 4'd0;
 +  assign allocate_permit = permit && (!reserve || c_tc == 2'd3);
 +
    // MERGE OR ALLOCATE
@@ -51,7 +53,27 @@
  
    // POISON AND INSTALL
    assign poison_set = (c_wt_read || c_flush) ? match_now : '0;
-@@ -240,7 +248,7 @@
+@@ -235,12 +243,27 @@
+     end
+   end
+ 
++  // The reserve compares both outcomes before the late allocate selects one.
++  // The sum is one bit wider than the count, so neither compare wraps and the
++  // spare-cell version of the compare stays small.
++  assign free_sum = {1'b0, free_entries} + {6'b0, c_install};
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      reserve <= 1'b0;
++    end else if (allocate) begin
++      reserve <= free_sum < 7'd5;
++    end else begin
++      reserve <= free_sum < 7'd4;
++    end
++  end
++
+   // REQUEST TABLE
+   always_ff @(posedge clk) begin
      for (int i = 0; i < 64; i++) begin
        if (c_lookup && c_id == 6'(i)) begin
          request_entry[i] <= any_live ? live_index : free_index;
@@ -60,6 +82,14 @@
        end
      end
    end
+@@ -378,6 +401,7 @@
+   a_one_live: assert property (@(posedge clk) disable iff (rst) !(c_lookup || c_wt_read || c_install) || (live_match & (live_match - 1'b1)) == '0);
+   a_permit: assert property (@(posedge clk) disable iff (rst) permit == (free_entries != 6'd0));
+   a_permit_free: assert property (@(posedge clk) disable iff (rst) permit == free_found);
++  a_reserve: assert property (@(posedge clk) disable iff (rst) reserve == (free_entries < 6'd4));
+   // The engine drops its lookups when core_rst_n falls and may reuse their IDs
+   // before the reset acts, so the ID check stops at the early reset.
+   a_id_idle: assert property (@(posedge clk) disable iff (rst || early_rst) !c_lookup || !request_busy[c_id]);
 --- a/rtl/rmac_regs.sv
 +++ b/rtl/rmac_regs.sv
 @@ -72,7 +72,7 @@

@@ -130,6 +130,18 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - A0's (no cell added or resized)
      - a1_spares_1.rst
+   * - A1 reserve register, development
+     - A0 at 0f7f7fc (full pass 5), a1_rewire and a1_rtl.patch as committed
+       with the record
+     - spares rewired on the globally routed database, timed with
+       global-routing parasitics in a scratch session; not routed
+     - -6.4 (A0 there: -6.4)
+     - -8.5 (A0: -8.5)
+     - +9.8 (FF, as A0)
+     - -
+     - -
+     - A0's (no cell added or resized)
+     - a1_reserve_1.rst
 
 Function runs
 -------------

@@ -76,13 +76,14 @@ What is open:
 - revision A1: its RTL, bench and interface changes are patches in `eco/`
   that pass design, bench and coverage on a patched copy
   (runs/a1_function_1.rst). `eco/a1_rewire.tcl` maps both changes onto
-  spare cells (10 spare gates for the reserve, 10 and one spare flop for
-  the flag), and sign-off's `equiv` proves the rewired globally routed
-  database equal to the A1 RTL synthesized (runs/a1_spares_1.rst). The
-  reserve misses setup by 61 ps there: A0 places the free count's flops
-  about 200 um from the permit flop, and a metal-only change cannot move
-  them. The routing round (`eco/eco_route.tcl`), A1's routed database, its
-  sign-off and the layer XOR have not run on the routed A0 database.
+  spare cells (22 spare gates and one spare flop for the reserve, 10 and
+  one spare flop for the flag), and sign-off's `equiv` proves the rewired
+  globally routed database equal to the A1 RTL synthesized. The reserve is
+  a register loaded from the next-state count, like the permit, because A0
+  places the free count's flops about 200 um from the permit flop. A1's
+  setup WNS there equals A0's (runs/a1_reserve_1.rst). The routing round
+  (`eco/eco_route.tcl`), A1's routed database, its sign-off and the layer
+  XOR have not run on the routed A0 database.
 
 ## Layout of the repository
 
