@@ -71,8 +71,9 @@ What is open:
   block follows any change on the routed database (about half a full
   route, measured on a smaller design); the stage judges and keeps the
   routed database;
-- the hand-off views (`make views`) build and read back for both
-  revisions, but have run only on views of a placed database;
+- the hand-off views: A0's were built and read back from the fifth
+  pass's final database, one make target at a time (runs/views_1.rst);
+  `make views` end to end and A1's views have not run;
 - revision A1: its RTL, bench and interface changes are patches in `eco/`
   that pass design, bench and coverage on a patched copy
   (runs/a1_function_1.rst). `eco/a1_rewire.tcl` maps both changes onto
