@@ -42,10 +42,11 @@ route: cts
 	$(FLOW) route
 	$(STAGES) record $(WORK) route
 
-# The ECO on the routed database (flow/eco.tcl) runs once for each routed
-# database and each version of its script: scripts/stages.py clears its stamp
-# and output when either changes. Its database takes the place of the flow's
-# routed one, which the final stage reads.
+# The ECO on the routed database (flow/eco.tcl, then the clock sink moves of
+# flow/eco_clock.tcl) runs once for each routed database and each version of
+# its scripts: scripts/stages.py clears its stamp and output when either
+# changes. Its database takes the place of the flow's routed one, which the
+# final stage reads.
 ECO_DATABASE := $(RESULTS)/5_4_eco.odb
 
 eco: route
@@ -54,6 +55,8 @@ eco: route
 	else \
 		rm -f $(ECO_DATABASE) && \
 		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		test -s $(ECO_DATABASE) && \
+		$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_5_eco_clock && \
 		test -s $(ECO_DATABASE) && \
 		cp $(ECO_DATABASE) $(RESULTS)/5_route.odb; \
 	fi
