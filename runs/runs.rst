@@ -119,6 +119,18 @@ of standard cells. A dash marks a figure the run did not reach.
      - 0 router markers; sign-off drc and lvs pass
      - 11,980 (sign-off); 12,320 with taps and spares (own script)
      - full_pass_5.rst
+   * - full pass 6
+     - b1847f7 (placement), 90d97c0 (clock tree on), 21f082a (ECO stage)
+     - ECO stage on the routed database (clock sink moves, routing round
+       under way); TT clock slew 66.1 ps on 5 pins after routing in a probe,
+       spare flops met
+     - +0.1 in a probe at global routing; +7.8 in the ECO stage's view
+     - 0
+     - +0.7 in a one-corner FF probe of the routed database
+     - 0
+     - 0 router markers after the full route
+     - -
+     - full_pass_6.rst
    * - A1 rewire, development
      - A0 at 0f7f7fc (full pass 5), a1_rewire as committed with the record
      - spares rewired on the globally routed database, timed with

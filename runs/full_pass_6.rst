@@ -1,0 +1,165 @@
+Sixth full pass
+===============
+
+A clean clone of main at b1847f7 with an empty build folder, so every stage
+ran: synthesis, floorplan and placement (``make place CORES=12``), then the
+clock tree and routing at each fix below (``make route CORES=12`` after a
+pull; ``scripts/stages.py`` cleared the stages whose inputs changed), then
+``make signoff CORES=12`` at 21f082a. The pass takes up the one class that
+the fifth pass left open, clock pin slew at TT.
+
+Synthesis, floorplan and placement gave the fifth pass's databases again
+(the same inputs): the floorplan's and the detailed placement's database
+hashes equal the fifth pass's (``53b6332c34``, ``1ca2a2e646``).
+
+Clock tree: far sinks behind a trunk buffer
+-------------------------------------------
+
+In the fifth pass the buffers of far sink groups hung on the leaf net, and
+the leaf net still ran out to them: leaf 209 spanned 132 um, and
+``spare_262_flop``, beside its leaf buffer, saw 74.0 ps at TT after routing.
+Each try rebuilt the tree from the same placement. Figures after the tree
+are at SS with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - far sink groups fed from
+     - result after the tree
+   * - 2dda469
+     - the net above the leaf buffer
+     - the long wires loaded the upper tree: input slew at the group
+       buffers up to 421.3 ps, their sinks clocked up to 718.8 ps against a
+       register mean of 494.0 ps, hold after repair -95.6 ps at
+       ``spare_210_flop/SI``; stopped before detailed routing
+   * - 90d97c0
+     - a trunk buffer beside the leaf buffer, one per leaf
+     - 56 group buffers behind 25 trunk buffers; input slew at the group
+       buffers at most 102.5 ps, their sinks clocked up to 699.0 ps; setup
+       -2.8 ps and hold -48.2 ps at ``spare_202_flop/SI`` after repair
+       (fifth pass: +0.9 and -21.1 ps)
+
+.. code-block:: text
+
+   [INFO FLW-0976] Clock sinks: clkbuf_far_55 at (194.1, 68.4) behind clkbuf_far_trunk_24 on clknet_leaf_7_core_clk_regs drives 1 far sinks, up to 40.0 um from the leaf buffer: spare_72_flop
+   [INFO FLW-0977] Clock sinks: 56 group buffers behind 25 trunk buffers for sinks more than 40.0 um from their leaf buffer
+
+The 100 far sinks are 91 spare flops and 9 registers (two tracker context
+bits, a request synchronizer's first stage, lookup and tracker event
+registers, two slice read registers). They are now clocked about two buffer
+delays after their leaf's own sinks.
+
+Global routing
+--------------
+
+The flow's repair after global routing left setup +0.1 ps and hold +15.0 ps
+(with the port hold margin). The probe of the globally routed database
+(``probe_grt``, both modes, slow and fast corners, global-route parasitics)
+against the fifth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth pass
+     - sixth pass
+   * - ``func`` setup at SS / hold at FF (ps)
+     - +0.7 / +3.6
+     - +0.1 / +2.5
+   * - ``shift`` setup at SS / hold at FF (ps)
+     - +407.4 / +15.0
+     - +398.4 / +15.0
+   * - slew and capacitance violations
+     - 3 and 0
+     - 3 and 0
+   * - clock pins over 60 ps at TT (TT libraries alone, global-route
+       parasitics, which read high: 114.2 ps here for 74.0 after routing)
+     - 46, worst ``spare_262_flop`` 114.2 ps
+     - 26, worst ``u_slice_s0.out_from_store`` 101.6 ps, spare flops at
+       most 80.3 ps
+
+Detailed routing took 1 h 37 min at 12 threads and 38.8 GB, and ended with
+0 markers (26,565 after the first iteration).
+
+After routing: TT slew moves to two other leaves
+------------------------------------------------
+
+The ECO stage's judgement (``flow/eco.tcl``, both corners loaded, its own
+extraction) read setup +7.8 ps at SS and hold -4.2 ps at FF in ``func``,
+no slew or capacitance miss, and three port registers of slice 3 49 to 51 ps
+before the register mean (55.5 ps allowed). Two probes with one corner
+loaded, as sign-off times, on the stage's database and extraction:
+
+.. code-block:: text
+
+   PROBE FF func hold 0.7 setup 294.5
+   PROBE TT clock pins 12057, over 60 ps: 5
+   PROBE TT 66.1 ps u_slice_s0.out_from_store$_DFF_P_/CLK
+   PROBE TT 61.5 ps u_slice_s1.fill_line[30]$_DFF_P_/CLK
+   PROBE TT 61.4 ps u_slice_s1.fill_line[26]$_DFF_P_/CLK
+   PROBE TT 61.3 ps u_slice_s1.fill_line[28]$_DFF_P_/CLK
+   PROBE TT 60.8 ps u_slice_s1.fill_line[29]$_DFF_P_/CLK
+
+The FF probe gives 2.5 ps on the fifth pass's database, sign-off's figure
+there, so the -4.2 ps of the two-corner session is not what sign-off reads:
+with both corners loaded the SDC's port reference pin, chosen at the mean,
+is a far spare flop behind two buffers, which is late at FF.
+
+Every spare flop is now under 60 ps (``spare_232_flop`` 47.5 ps). The two
+leaves over the limit:
+
+- ``clknet_4_7__leaf_u_slice_s1.fill_clk``: its BUFx24 stands at
+  (175.5, 119.5) um and its 14 fill line registers at (148 to 152,
+  85 to 99) um, 47 to 59 um away, while four sibling leaf buffers behind the
+  same clock gate stand at (151 to 155, 106 to 109) um. The tree builder
+  placed the leaf buffer off its cluster; the fifth pass read 56.3 ps on
+  the same pins.
+- ``clknet_leaf_318_core_clk_regs``: the port register
+  ``u_slice_s0.out_from_store`` sits 98 um from its leaf buffer (54.5 ps in
+  the fifth pass, 66.1 ps now with the trunk buffer and more spare flops on
+  that leaf). The tree's sink moves keep port registers within 45 um, and
+  found no leaf there; the far sink buffers leave port registers out, since
+  their two buffers would clock it 100 ps or more after the mean.
+
+Clock sink moves on the routed database
+---------------------------------------
+
+``flow/eco_clock.tcl`` runs after ``flow/eco.tcl`` on its database and
+extraction: every register clock pin at 50 ps or more and over 40 um from
+its leaf buffer moves to the nearest leaf that clocks it alike (a sibling
+behind the same gate, or any ungated leaf for the ungated core clock) within
+40 um and 20 ps of its arrival, and the router connects the changed leaf
+nets again with every other wire kept (``eco/eco_route.tcl``, metal mode).
+
+.. code-block:: text
+
+   [INFO FLW-1002] ECO clock: u_slice_s0.out_from_store$_DFF_P_ from clknet_leaf_318_core_clk_regs (98.0 um, slew 72.7 ps, 459 ps) to clknet_leaf_319_core_clk_regs (39.0 um, its sinks at 444 ps)
+   [INFO FLW-1002] ECO clock: u_slice_s1.fill_line\[30\]$_DFF_P_ from clknet_4_7__leaf_u_slice_s1.fill_clk (59.2 um, slew 62.4 ps, 454 ps) to clknet_4_0__leaf_u_slice_s1.fill_clk (21.2 um, its sinks at 460 ps)
+   [INFO FLW-1003] ECO clock: 15 sinks moved to a nearer leaf, 0 far sinks kept
+
+The moves above are those of the stage itself, in ``make signoff`` at
+21f082a (the same 15 as a dry run before it). Its routing round, at 12
+threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 519.
+   [INFO DRT-0267] cpu time = 05:52:12, elapsed time = 00:31:32, memory = 40032.91 (MB), peak = 42660.61 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 40% with 505 violations.
+
+The round for 15 sinks costs about what a full route does: the router's
+first iteration visits every region of the die even where no net is to be
+routed (31 minutes, against 30 for the first iteration of the full route),
+and its second iteration again steps through the whole die. Where the 519
+markers lie was not read.
+
+Status at the time of writing
+-----------------------------
+
+The routing round was in its second iteration; the final stage, sign-off
+and the project's scripts on this database had not run. This record is
+completed with them.
+
+Not run on this pass: revision A1 and ``make views``.

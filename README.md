@@ -28,6 +28,17 @@ of far spare flops. Setup (+1.9 ps), hold (+2.5 ps), port skew at every
 corner, signal slew, DRC and LVS pass, and the project's own scripts all
 pass on the same database. Only SIGNOFF PASS is signed off.
 
+A sixth full pass is under way (runs/full_pass_6.rst). Its far sink
+buffers now hang behind a trunk buffer beside each leaf buffer, and after
+routing every spare flop is under the TT clock slew limit in a probe that
+reads as sign-off does. Five pins of two other leaves were over it: fill
+line registers of slice 1 whose gated leaf buffer stands 47 to 59 um from
+them (61.5 ps), and the port register `u_slice_s0.out_from_store`, 98 um
+from its leaf buffer (66.1 ps). The ECO stage now moves such sinks to a
+nearer leaf that clocks them alike and routes the changed leaf nets again
+(`flow/eco_clock.tcl`); that round, the final stage and sign-off had not
+ended when this was written.
+
 The fifth pass closed the fourth pass's hold misses at FF (port paths are
 repaired to 30 ps more margin and the budgets put back) and its far spare
 flops' clock slew (a buffer for each group of far sinks). Its first
@@ -63,14 +74,14 @@ names the record in `runs/` and the commit the figure comes from.
 
 What is open:
 
-- clock pin slew at TT on two spare flops (above). The far sink buffers
-  shortened the wire behind each far spare flop, but their leaf nets still
-  run out to those buffers; placing each far buffer beside its leaf buffer
-  is the next change (runs/full_pass_5.rst);
-- the ECO stage's repair is held off, since a detailed route of the whole
-  block follows any change on the routed database (about half a full
-  route, measured on a smaller design); the stage judges and keeps the
-  routed database;
+- clock pin slew at TT (above): in the fifth pass on two spare flops, in
+  the sixth pass's probe on five pins of two other leaves, which the ECO
+  stage's clock sink moves address (runs/full_pass_6.rst);
+- the ECO stage's timing repair is held off: a routing round on the
+  routed database costs about a full detailed route here (the router visits
+  the whole die in each iteration; 31 minutes for its first iteration when
+  15 clock sinks moved). The stage judges the routed database and makes
+  only the clock sink moves;
 - the hand-off views: A0's were built and read back from the fifth
   pass's final database, one make target at a time (runs/views_1.rst);
   `make views` end to end and A1's views have not run;
