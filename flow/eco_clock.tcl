@@ -168,9 +168,19 @@ proc eco_clock_moves {{dry 0}} {
 # only those at ::eco_sink_slew or more move, so that the clocks of the
 # other far sinks (merge and fill lines that launch into the data macros)
 # stay as timed.
+# The moves are held off. Their routing round on the sixth pass's database
+# did not converge: 519 markers after the router's first iteration and 494
+# after its second, 31 minutes and up to 44 GB each, since the router steps
+# through the whole die in every iteration. Until the round converges, the
+# stage lists the moves it would make and keeps the database.
+set eco_clock_route 0
 eco_clock_moves 1
 if {$::eco_clock_planned == 0} {
   utl::info FLW 1004 "ECO clock: no sink to move, the database is kept."
+  return
+}
+if {!$eco_clock_route} {
+  utl::warn FLW 1006 "ECO clock: $::eco_clock_planned sinks to move, held off; the database is kept."
   return
 }
 source $::env(FASTROUTE_TCL)

@@ -146,20 +146,32 @@ threads:
 
    [INFO DRT-0199]   Number of violations = 519.
    [INFO DRT-0267] cpu time = 05:52:12, elapsed time = 00:31:32, memory = 40032.91 (MB), peak = 42660.61 (MB)
-   [INFO DRT-0195] Start 1st optimization iteration.
-       Completing 40% with 505 violations.
+   [INFO DRT-0199]   Number of violations = 494.
+   [INFO DRT-0267] cpu time = 05:45:23, elapsed time = 00:31:15, memory = 41116.21 (MB), peak = 44211.62 (MB)
 
-The round for 15 sinks costs about what a full route does: the router's
-first iteration visits every region of the die even where no net is to be
-routed (31 minutes, against 30 for the first iteration of the full route),
-and its second iteration again steps through the whole die. Where the 519
-markers lie was not read.
+The round did not converge, so it was stopped in its third iteration. For
+15 sinks it costs what a full route does: the router steps through every
+region of the die in every iteration, even where no net is to be routed
+(31 minutes each, against 30 and 37 minutes for the first two iterations of
+the full route), and its markers fell by 25 in an iteration. Where the
+markers lie was not read, since the router writes its marker report only at
+its end. The moves are now held off in ``flow/eco_clock.tcl``: the stage
+lists them and keeps the database. The same cost and the same kind of
+markers (649 after the first iteration) met revision A1's routing round on
+the fifth pass's database, so a metal-only change here needs a routing round
+that converges first.
 
-Status at the time of writing
------------------------------
+The next pass can make the same moves before detailed routing, where a full
+route follows anyway: the leaf buffer of the fill line registers stood off
+its sinks already after the tree, and the port register was 98 um from its
+leaf at global routing.
 
-The routing round was in its second iteration; the final stage, sign-off
-and the project's scripts on this database had not run. This record is
-completed with them.
+Sign-off without the moves
+--------------------------
+
+The final stage and ``signoff run signoff/rmac.toml --record`` then ran on
+the ECO stage's database without the moves (the flow's ``finish`` target
+called directly, so not a ``make signoff`` of a clean checkout). Its
+result is added here when it ends.
 
 Not run on this pass: revision A1 and ``make views``.

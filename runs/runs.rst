@@ -121,9 +121,10 @@ of standard cells. A dash marks a figure the run did not reach.
      - full_pass_5.rst
    * - full pass 6
      - b1847f7 (placement), 90d97c0 (clock tree on), 21f082a (ECO stage)
-     - ECO stage on the routed database (clock sink moves, routing round
-       under way); TT clock slew 66.1 ps on 5 pins after routing in a probe,
-       spare flops met
+     - ECO stage on the routed database: the clock sink moves' routing
+       round did not converge (519, then 494 markers) and was stopped; TT
+       clock slew 66.1 ps on 5 pins after routing in a probe, spare flops
+       met; sign-off without the moves running
      - +0.1 in a probe at global routing; +7.8 in the ECO stage's view
      - 0
      - +0.7 in a one-corner FF probe of the routed database

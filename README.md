@@ -36,8 +36,10 @@ line registers of slice 1 whose gated leaf buffer stands 47 to 59 um from
 them (61.5 ps), and the port register `u_slice_s0.out_from_store`, 98 um
 from its leaf buffer (66.1 ps). The ECO stage now moves such sinks to a
 nearer leaf that clocks them alike and routes the changed leaf nets again
-(`flow/eco_clock.tcl`); that round, the final stage and sign-off had not
-ended when this was written.
+(`flow/eco_clock.tcl`), but its routing round did not converge (519
+markers after the router's first iteration, 494 after its second, 31
+minutes each), so the moves are held off and only listed. Sign-off of the
+sixth pass's database without them was running when this was written.
 
 The fifth pass closed the fourth pass's hold misses at FF (port paths are
 repaired to 30 ps more margin and the budgets put back) and its far spare
@@ -75,13 +77,16 @@ names the record in `runs/` and the commit the figure comes from.
 What is open:
 
 - clock pin slew at TT (above): in the fifth pass on two spare flops, in
-  the sixth pass's probe on five pins of two other leaves, which the ECO
-  stage's clock sink moves address (runs/full_pass_6.rst);
+  the sixth pass's probe on five pins of two other leaves; the moves that
+  mend them are to be made before detailed routing in the next pass
+  (runs/full_pass_6.rst);
 - the ECO stage's timing repair is held off: a routing round on the
   routed database costs about a full detailed route here (the router visits
   the whole die in each iteration; 31 minutes for its first iteration when
-  15 clock sinks moved). The stage judges the routed database and makes
-  only the clock sink moves;
+  15 clock sinks moved, and that round did not converge). The stage
+  judges the routed database and lists the clock sink moves it would make;
+- revision A1's routing round meets the same cost and markers, so A1 has
+  not been routed;
 - the hand-off views: A0's were built and read back from the fifth
   pass's final database, one make target at a time (runs/views_1.rst);
   `make views` end to end and A1's views have not run;
