@@ -164,7 +164,12 @@ that converges first.
 The next pass can make the same moves before detailed routing, where a full
 route follows anyway: the leaf buffer of the fill line registers stood off
 its sinks already after the tree, and the port register was 98 um from its
-leaf at global routing.
+leaf at global routing. A probe on the tree step's database (placement
+parasitics, both corners) made the moves with no slew floor: 96 sinks moved
+(38, 21 and 13 merge line registers of slices 0, 3 and 2, and 24 fill line
+registers of slice 1), 95 far sinks found no leaf, and the worst setup and
+hold slack of the probe's view did not change (-66.1 and -48.3 ps, a view
+that sources the SDC again over the stage's, so not the flow's figures).
 
 Sign-off without the moves
 --------------------------
