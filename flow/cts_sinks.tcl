@@ -514,3 +514,154 @@ proc clock_far_buffers {} {
   utl::info FLW 977 "Clock sinks: $count group buffers behind $trunks trunk buffers for sinks more than $::clock_buffer_far um from their leaf buffer"
   return $nets
 }
+
+
+# SIBLING LEAVES
+# A register clock pin far from its leaf buffer moves to the nearest leaf
+# that clocks it alike: a sibling, driven from the same net as its own leaf
+# buffer (so behind the same clock gate), or for the ungated core clock any
+# ungated leaf. The new leaf's buffer must be much nearer and clock its own
+# sinks close to the sink's arrival. In the sixth full pass a gated leaf
+# buffer of slice 1's fill lines stood 47 to 59 um from its 14 registers,
+# with sibling buffers 9 to 21 um from them (61.5 ps at TT after routing,
+# 60 allowed), and the port register u_slice_s0.out_from_store sat 98 um
+# from its leaf buffer with an ungated leaf clocked 15 ps from it 39 um away
+# (66.1 ps). Only sinks whose clock pin slew is min_slew or more move. With
+# dry set, nothing changes. Returns the nets whose pins changed.
+set ::clock_sibling_far 40.0
+set ::clock_sibling_near 40.0
+set ::clock_sibling_gain 15.0
+set ::clock_sibling_window 20.0
+
+proc clock_output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_point {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Leaf: a net driven by a buffer whose loads include register clock pins.
+# Its record: driver point, input net, register sinks, mean sink arrival.
+proc clock_sibling_leaves {} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $leaves $name]} {
+      set driver [clock_output_iterm $net]
+      if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+        dict set leaves $name {}
+        continue
+      }
+      set input [[[$driver getInst] findITerm A] getNet]
+      dict set leaves $name [dict create net $net xy [clock_point $driver] input $input sinks {} sum 0.0]
+    }
+    if {[dict get $leaves $name] eq {}} {
+      continue
+    }
+    set arrival [clock_arrival $inst]
+    dict with leaves $name {
+      lappend sinks [list $clock $arrival]
+      set sum [expr {$sum + $arrival}]
+    }
+  }
+  dict for {name leaf} $leaves {
+    if {$leaf eq {}} {
+      dict unset leaves $name
+    }
+  }
+  return $leaves
+}
+
+proc clock_sibling_moves {dry min_slew} {
+  set leaves [clock_sibling_leaves]
+  set by_input [dict create]
+  dict for {name leaf} $leaves {
+    dict lappend by_input [[dict get $leaf input] getName] $name
+  }
+  set counts [dict create]
+  set ungated {}
+  dict for {name leaf} $leaves {
+    dict set counts $name [llength [dict get $leaf sinks]]
+    if {[clock_ungated_core_clock [dict get $leaf net]]} {
+      lappend ungated $name
+    }
+  }
+  set changed [dict create]
+  set moved 0
+  set kept 0
+  dict for {name leaf} $leaves {
+    lassign [dict get $leaf xy] lx ly
+    foreach sink [dict get $leaf sinks] {
+      lassign $sink clock arrival
+      lassign [clock_point $clock] x y
+      set own [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$own <= $::clock_sibling_far} {
+        continue
+      }
+      set slew [get_property [get_pins "[[$clock getInst] getName]/CLK"] slew_max_rise]
+      if {$slew < $min_slew} {
+        continue
+      }
+      # Leaves that clock the sink alike: its leaf's siblings, and for a
+      # leaf of the ungated core clock, every other such leaf.
+      set candidates [dict get $by_input [[dict get $leaf input] getName]]
+      if {[clock_ungated_core_clock [dict get $leaf net]]} {
+        set candidates [concat $candidates $ungated]
+      }
+      set best {}
+      set best_distance $::clock_sibling_near
+      foreach sibling [lsort -unique $candidates] {
+        if {$sibling eq $name || [dict get $counts $sibling] >= $::clock_leaf_sinks} {
+          continue
+        }
+        set other [dict get $leaves $sibling]
+        set mean [expr {[dict get $other sum] / [llength [dict get $other sinks]]}]
+        lassign [dict get $other xy] sx sy
+        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+        if {$distance <= $best_distance && $distance <= $own - $::clock_sibling_gain
+            && abs($mean - $arrival) <= $::clock_sibling_window} {
+          set best $sibling
+          set best_distance $distance
+          set best_mean $mean
+        }
+      }
+      set register [[$clock getInst] getName]
+      if {$best eq ""} {
+        incr kept
+        utl::info FLW 1001 [format "Clock siblings: %s stays on %s, %.1f um from its leaf buffer, slew %.1f ps: no leaf within %.0f um clocks near %.0f ps" \
+          $register $name $own $slew $::clock_sibling_near $arrival]
+        continue
+      }
+      utl::info FLW 1002 [format "Clock siblings: %s from %s (%.1f um, slew %.1f ps, %.0f ps) to %s (%.1f um, its sinks at %.0f ps)" \
+        $register $name $own $slew $arrival $best $best_distance $best_mean]
+      incr moved
+      if {!$dry} {
+        $clock disconnect
+        $clock connect [dict get $leaves $best net]
+        dict set changed $name [dict get $leaf net]
+        dict set changed $best [dict get $leaves $best net]
+        dict incr counts $best
+        dict incr counts $name -1
+      }
+    }
+  }
+  set ::clock_sibling_planned $moved
+  utl::info FLW 1003 "Clock siblings: $moved sinks [expr {$dry ? {to move} : {moved}}] to a nearer leaf, $kept far sinks kept"
+  return [dict values $changed]
+}
