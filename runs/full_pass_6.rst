@@ -170,6 +170,10 @@ parasitics, both corners) made the moves with no slew floor: 96 sinks moved
 registers of slice 1), 95 far sinks found no leaf, and the worst setup and
 hold slack of the probe's view did not change (-66.1 and -48.3 ps, a view
 that sources the SDC again over the stage's, so not the flow's figures).
+In the stage's own view (its SDC alone) they stayed at -7.3 and -48.3 ps
+before repair as well. From 92312d5 the tree step makes these moves
+(``clock_sibling_moves`` in ``flow/cts_sinks.tcl``, after the far sink
+buffers); no pass has run with it yet.
 
 Sign-off without the moves
 --------------------------

@@ -77,8 +77,9 @@ names the record in `runs/` and the commit the figure comes from.
 What is open:
 
 - clock pin slew at TT (above): in the fifth pass on two spare flops, in
-  the sixth pass's probe on five pins of two other leaves; the moves that
-  mend them are to be made before detailed routing in the next pass
+  the sixth pass's probe on five pins of two other leaves. From 92312d5
+  the tree step moves such sinks to a nearer leaf that clocks them alike,
+  before detailed routing; no pass has run with it yet
   (runs/full_pass_6.rst);
 - the ECO stage's timing repair is held off: a routing round on the
   routed database costs about a full detailed route here (the router visits
