@@ -179,8 +179,52 @@ Sign-off without the moves
 --------------------------
 
 The final stage and ``signoff run signoff/rmac.toml --record`` then ran on
-the ECO stage's database without the moves (the flow's ``finish`` target
-called directly, so not a ``make signoff`` of a clean checkout). Its
-result is added here when it ends.
+the ECO stage's database without the moves, in the clone at 21f082a (the
+flow's ``finish`` target called directly, since ``make signoff`` would have
+run the round again; so this is not a ``make signoff`` of a clean
+checkout, and its ``runs/signoff.csv`` was not taken into the project):
 
-Not run on this pass: revision A1 and ``make views``.
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 429 s
+     setup/func/SS: 0.007829 ns, u_host_if.fill_tag[3]$_DFFE_PP_/QN to u_lookup.t_line[40]$_DFF_P_/D
+     hold/func/FF: 0.000724 ns, spare_46_flop/QN to u_slice_s1.fill_line[8]$_DFF_P_/SI
+   PASS  electrical   13 of 13 items passed, 413 s   worst signal slew 0.2904 ns at FF (0.32 allowed)
+   PASS  lvs          7 of 7 items passed, 754 s
+   PASS  drc          3 of 3 items passed, 1639 s
+   PASS  ir           2 of 2 items passed, 1352 s    VDD 1.2356 %, VSS 1.1334 %
+   PASS  power        4 of 4 items passed, 643 s     141.9 mW on the workload at TT
+   OPEN  clocks       14 of 16 items passed, 2034 s
+     port_skew/func/SS/core_clk: 0.045485 ns (at most 0.0555); TT 0.039454; FF 0.037405
+     fail slew/func/TT: 66.123 ps (at most 60), u_slice_s0.out_from_store$_DFF_P_/CLK; 5 of 12002 pins over
+     fail slew/shift/TT: the same
+   SIGNOFF OPEN rmac (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The five pins and their figure are those of the TT probe above, and the
+worst hold is that of the FF probe (+0.7 ps). The spare flops' clock slew
+of the fifth pass is closed; the two leaves above are what is left. The
+pending rows now give this pass's figure and cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - fifth pass
+     - sixth pass (without the moves)
+   * - clock pin slew at TT
+     - 74.0 ps, 2 pins (spare flops beside leaf buffers that fed far
+       buffers)
+     - 66.1 ps, 5 pins (a port register 98 um from its leaf buffer, fill
+       line registers 47 to 59 um from theirs); every spare flop under 60
+   * - setup at SS / hold at FF
+     - +1.9 / +2.5 ps
+     - +7.8 / +0.7 ps
+   * - port register skew at SS, TT, FF
+     - 48.4, 39.1, 36.5 ps
+     - 45.5, 39.5, 37.4 ps
+   * - DRC, LVS, IR, power
+     - pass, pass, 1.24 / 1.14%, 141.8 mW
+     - pass, pass, 1.24 / 1.13%, 141.9 mW
+
+Not run on this pass: revision A1 and ``make views``. The project's own
+scripts on this database are added below when they end.

@@ -121,16 +121,15 @@ of standard cells. A dash marks a figure the run did not reach.
      - full_pass_5.rst
    * - full pass 6
      - b1847f7 (placement), 90d97c0 (clock tree on), 21f082a (ECO stage)
-     - ECO stage on the routed database: the clock sink moves' routing
-       round did not converge (519, then 494 markers) and was stopped; TT
-       clock slew 66.1 ps on 5 pins after routing in a probe, spare flops
-       met; sign-off without the moves running
-     - +0.1 in a probe at global routing; +7.8 in the ECO stage's view
+     - sign-off (final step called directly, without the clock sink moves,
+       whose routing round did not converge): SIGNOFF OPEN (clocks: slew at
+       TT 66.1 ps on 5 pins, pending)
+     - +7.8 (sign-off); +0.1 in a probe at global routing
      - 0
-     - +0.7 in a one-corner FF probe of the routed database
+     - +0.7 (sign-off)
      - 0
-     - 0 router markers after the full route
-     - -
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,983 (sign-off)
      - full_pass_6.rst
    * - A1 rewire, development
      - A0 at 0f7f7fc (full pass 5), a1_rewire as committed with the record

@@ -39,7 +39,12 @@ nearer leaf that clocks them alike and routes the changed leaf nets again
 (`flow/eco_clock.tcl`), but its routing round did not converge (519
 markers after the router's first iteration, 494 after its second, 31
 minutes each), so the moves are held off and only listed. Sign-off of the
-sixth pass's database without them was running when this was written.
+sixth pass's database without them (the flow's final step called directly
+in a clone of 21f082a, not a clean `make signoff`) gave `SIGNOFF OPEN rmac
+(not signed off): 26 passed; open: clocks`, with clock pin slew 66.1 ps at
+TT on those 5 of 12,002 pins, setup +7.8 ps, hold +0.7 ps, port skew 45.5
+ps at SS, DRC and LVS passing. The tree step now makes the moves before
+detailed routing (92312d5); no pass has run with it yet.
 
 The fifth pass closed the fourth pass's hold misses at FF (port paths are
 repaired to 30 ps more margin and the budgets put back) and its far spare
