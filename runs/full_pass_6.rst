@@ -226,5 +226,8 @@ pending rows now give this pass's figure and cause.
      - pass, pass, 1.24 / 1.14%, 141.8 mW
      - pass, pass, 1.24 / 1.13%, 141.9 mW
 
+The layout picture of this final database is ``full_pass_6.png``
+(``scripts/layout_png.py``).
+
 Not run on this pass: revision A1 and ``make views``. The project's own
 scripts on this database are added below when they end.
