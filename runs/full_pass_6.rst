@@ -229,5 +229,12 @@ pending rows now give this pass's figure and cause.
 The layout picture of this final database is ``full_pass_6.png``
 (``scripts/layout_png.py``).
 
-Not run on this pass: revision A1 and ``make views``. The project's own
-scripts on this database are added below when they end.
+The project's own scripts pass on the same database (the Makefile's list,
+run after sign-off in the same script): utilization 45.6% (12,324 um2 of
+cells), spare area 2.11% with every point within 19.45 um of a spare,
+SLVT 4.8% of 88,129 cells, 16 scan chains (15 of 796 to 797 flops and one
+of 49, 12,002 flops) with no flop off a chain, the scan shift simulation
+through every chain (231 s),
+and the four-state reset simulation with no control output unknown.
+
+Not run on this pass: revision A1 and ``make views``.
