@@ -154,6 +154,16 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - A0's (no cell added or resized)
      - a1_reserve_1.rst
+   * - A0 hand-off views, first build
+     - A0 at 903d556 (full pass 5's final database), view scripts at 2979da0
+     - every A0 view made and read back once, one make target at a time
+     - +1.86 (read-back timing of the views, ``func``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views_1.rst
 
 Function runs
 -------------
