@@ -626,8 +626,13 @@ proc clock_sibling_moves {dry min_slew} {
       }
       set best {}
       set best_distance $::clock_sibling_near
+      # The far sink groups' nets are two buffers below a leaf and move
+      # with the corner unlike a leaf: a port register moved onto one after
+      # the tree of the seventh pass's first try was clocked 71 ps after the
+      # mean at global routing (55.5 allowed).
       foreach sibling [lsort -unique $candidates] {
-        if {$sibling eq $name || [dict get $counts $sibling] >= $::clock_leaf_sinks} {
+        if {$sibling eq $name || [dict get $counts $sibling] >= $::clock_leaf_sinks
+            || [string match clknet_far_* $sibling]} {
           continue
         }
         set other [dict get $leaves $sibling]
