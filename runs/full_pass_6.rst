@@ -238,3 +238,47 @@ through every chain (231 s),
 and the four-state reset simulation with no control output unknown.
 
 Not run on this pass: revision A1 and ``make views``.
+
+Tree step with the sibling moves, first look
+--------------------------------------------
+
+After this pass, the tree and global routing steps ran again from the same
+placement in a further clone, with the sibling moves at the tree step
+(``make cts CORES=8``, then the flow's global routing target at 8 threads);
+no detailed route followed. Figures from the probes above, at global
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - moves at the tree step
+     - TT clock pins over 60 ps (global-route parasitics)
+     - ``func`` setup at SS / hold at FF (both corners loaded)
+     - clock risks
+   * - 90d97c0 (this pass)
+     - none
+     - 26, worst 101.6 ps
+     - +0.1 / +2.5 ps
+     - 2
+   * - 5ae2f45
+     - 98 sinks, ``out_from_store`` and the fill line registers among them
+     - 0, worst 55.4 ps (a clock gate's pin)
+     - +0.2 / -4.1 ps at ``u_data_w0_s0.u_macro/wd_in[5]``
+     - ``u_slice_s3.read_pointer[1]``, a port register moved onto a far
+       group's net, 71 ps after the mean (55.5 allowed)
+   * - 4106dc3 (far group nets no longer take sinks)
+     - 97 sinks
+     - 0, worst 55.4 ps
+     - +0.2 / -4.1 ps at ``u_data_w0_s0.u_macro/wd_in[5]``
+     - ``u_slice_s3.read_pointer[2]`` 45 ps before the mean, as in this
+       pass (45.5 ps at sign-off)
+
+The moves clear every clock pin over the TT limit in the global-routing
+estimate, which read 101.6 ps for this pass's 66.1 after routing. They
+leave three hold misses at data macro write inputs in the probe's view
+(-4.1, -1.7 and -0.8 ps), where this pass read +2.5 ps and sign-off then
++0.7 ps; the flow's own repair at global routing read +15.0 ps there. The
+moved merge line registers feed those inputs, so hold at the macros is the
+figure to watch in the next full pass; a detailed route of this database
+was not run.

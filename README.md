@@ -44,7 +44,8 @@ in a clone of 21f082a, not a clean `make signoff`) gave `SIGNOFF OPEN rmac
 (not signed off): 26 passed; open: clocks`, with clock pin slew 66.1 ps at
 TT on those 5 of 12,002 pins, setup +7.8 ps, hold +0.7 ps, port skew 45.5
 ps at SS, DRC and LVS passing. The tree step now makes the moves before
-detailed routing (92312d5); no pass has run with it yet.
+detailed routing (92312d5, 4106dc3); only its tree and global routing have
+run.
 
 The fifth pass closed the fourth pass's hold misses at FF (port paths are
 repaired to 30 ps more margin and the budgets put back) and its far spare
@@ -82,10 +83,12 @@ names the record in `runs/` and the commit the figure comes from.
 What is open:
 
 - clock pin slew at TT (above): in the fifth pass on two spare flops, in
-  the sixth pass's probe on five pins of two other leaves. From 92312d5
+  the sixth pass's sign-off on five pins of two other leaves. From 92312d5
   the tree step moves such sinks to a nearer leaf that clocks them alike,
-  before detailed routing; no pass has run with it yet
-  (runs/full_pass_6.rst);
+  before detailed routing (far group nets excluded from 4106dc3). At
+  global routing that clears every pin in the TT estimate but reads hold
+  -4.1 ps at a data macro's write input in a two-corner probe; no detailed
+  route has run with it yet (runs/full_pass_6.rst);
 - the ECO stage's timing repair is held off: a routing round on the
   routed database costs about a full detailed route here (the router visits
   the whole die in each iteration; 31 minutes for its first iteration when
