@@ -131,6 +131,16 @@ of standard cells. A dash marks a figure the run did not reach.
      - 0 router markers; sign-off drc and lvs pass
      - 11,983 (sign-off)
      - full_pass_6.rst
+   * - tree step with the sibling moves, trial
+     - 5ae2f45, then 4106dc3 (placement of full pass 6)
+     - global routing; TT clock estimate 0 pins over 60 ps
+     - +0.2 in a probe at global routing
+     - 0
+     - -4.1 in a two-corner probe (macro write input)
+     - 0
+     - -
+     - -
+     - full_pass_6.rst
    * - A1 rewire, development
      - A0 at 0f7f7fc (full pass 5), a1_rewire as committed with the record
      - spares rewired on the globally routed database, timed with
