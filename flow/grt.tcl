@@ -29,3 +29,9 @@ if {[info commands flow_repair_timing_helper] eq ""} {
     port_hold_restore $saved
   }
 }
+
+# SECOND HOLD ROUND
+# After the flow's repair has been legalized, flow/grt_post.tcl repairs hold
+# once more and legalizes only what it adds. The hook is named here rather
+# than in the flow's configuration, which is an input of synthesis.
+set ::env(POST_GLOBAL_ROUTE_TCL) [file join [file dirname [file normalize [info script]]] grt_post.tcl]
