@@ -499,8 +499,8 @@ an allocation made here, so the decision cannot be pipelined further.
      - about 790
 
 About 790 ps remain for the compare logic and its wires at their derated
-delay, which is about 750 ps before the 5% derate. We expected the whole path
-to take about 800 ps including the macro's 240 ps. The first placement, of an
+delay, which is about 750 ps before the 5% derate. The whole path was
+estimated to take about 800 ps including the macro's 240 ps. The first placement, of an
 earlier RTL, missed the cycle by 127 ps, because the stored context selected
 the epoch table right after the macro read. The RTL now reads the epoch table
 by the lookup's own context in the tag cycle, and the path has not yet been

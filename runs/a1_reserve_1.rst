@@ -7,7 +7,7 @@ permit's loads. It missed setup by 61 ps at SS on the fifth full pass's
 globally routed database (run record "Revision A1 on spare cells"). The
 count's flops sit at x = 41 to 45 um, the permit flop at x = 233 um, and the
 count's clock arrives about 150 ps after the request table's. A0's
-placement cannot change, so we changed the design of the reserve instead.
+placement cannot change, so the design of the reserve was changed instead.
 
 Change
 ------

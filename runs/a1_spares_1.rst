@@ -45,7 +45,7 @@ Equivalence
 
 Sign-off's ``equiv`` compares the final netlist with ``files.synth``, which
 for A1 is the A1 RTL synthesized with A0's settings, and ``rtl`` compares it
-with the A1 RTL. We ran ``signoff run --only equiv`` with a scratch
+with the A1 RTL. ``signoff run --only equiv`` ran with a scratch
 configuration that named the A1 netlist, synthesized from the patched copy
 with A0's settings, as ``files.synth`` and the rewired globally routed
 database as ``files.odb``, with A1's ``[[inserted]]`` scan entry:
@@ -64,7 +64,7 @@ On the same database without the rewire it fails, as it should::
      synthesised netlist: u_host_if.store_tag[0][0], ...
    note: 1 registers of the synthesised netlist have no partner: u_regs.poisoned_flag
 
-While developing, we also compared the rewired netlist with the same
+During development, the rewired netlist was also compared with the same
 synthesized A1 netlist in yosys and ABC:
 
 * Both netlists were flattened onto the cells' Liberty functions, and every
@@ -160,7 +160,7 @@ file, and the permit flop and the request table at x = 233 to 260 um. The
 count's clock arrives 579 ps after the edge, against 427 ps at the request
 table. The carried count costs about 240 ps of buffered wire, and the
 decision's paths had been repaired for a permit whose QN switches at about
-600 ps. We also tried carrying the four count bits, carrying one decoded
+600 ps. Also tried: carrying the four count bits, carrying one decoded
 signal, folding the class in beside the count, and buffer spacings from 60
 to 300 um. With placement parasitics those gave a WNS of -63 to -437 ps,
 and the mapping kept gave -54.6 ps.

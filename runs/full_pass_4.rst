@@ -224,7 +224,7 @@ The ECO stage with its fix was started on a copy of the routed database
    [INFO RSZ-0032] Inserted 157 hold buffers.
    [INFO FLW-0951] ECO: 164 cells added, 4 resized, 355 nets to route again.
 
-Its detailed route did not converge, and we stopped it:
+Its detailed route did not converge, and it was stopped:
 
 .. code-block:: text
 

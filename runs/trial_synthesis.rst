@@ -2,7 +2,7 @@ Trial synthesis and tracker depth
 =================================
 
 The first synthesis of the full RTL sets the tracker depth, the sizing
-parameter of the plan. We synthesized the RTL of commit 6aef4dc twice in
+parameter of the plan. The RTL of commit 6aef4dc was synthesized twice in
 Yosys alone (generic mapping to the ASAP7 RVT SS cells, macros and clock
 gates as black boxes) and once in the flow (the project's flow/config.mk,
 slang front end, no ABC adder map, RVT, LVT and SLVT).
@@ -38,7 +38,7 @@ Decision
 --------
 
 Even the smallest accepted depth leaves the block above the 50,000-cell
-estimate, so we set ``TRACKER_DEPTH`` to 24, the value nearest to it. The
+estimate, so ``TRACKER_DEPTH`` is set to 24, the value nearest to it. The
 flow's count is 41% over the estimate and well inside the specification's
 ceiling of 100,000 cells. The excess against the unit estimates lies mainly in
 

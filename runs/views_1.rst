@@ -1,7 +1,7 @@
 Hand-off views of revision A0, first build
 ==========================================
 
-We built the A0 hand-off views for the first time from a routed database:
+The A0 hand-off views were built for the first time from a routed database:
 the final database of the fifth full pass (see the run record Fifth full
 pass). Its database, netlist, GDS, SDC and SPEF were copied with their dates
 into an empty work folder, so that make took them as the flow's results and
@@ -256,8 +256,8 @@ harmless.
 Revision A1
 -----------
 
-A1's views were not built, since this work folder has no A1 database. We
-checked the rules with a dry run (``make -n``) on a stand-in A1 results
+A1's views were not built, since this work folder has no A1 database. The
+rules were checked with a dry run (``make -n``) on a stand-in A1 results
 folder and a stand-in views folder, with ``MAKE`` replaced by ``echo`` so
 that the recursive lines print. Every A1 view expanded to the same commands
 on A1's results folder, through A1's flow variable (work folder
