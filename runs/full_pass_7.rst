@@ -126,3 +126,88 @@ removed from ``signoff/pending``, and ``make signoff`` ran again from a
 clean checkout of that commit (below). Its ``runs/signoff.csv`` was not
 taken.
 
+Sign-off from a clean checkout: SIGNOFF PASS
+--------------------------------------------
+
+The same checkout was brought to 34a5a4c (a clean tree) and ``make signoff
+CORES=12`` ran again. ``scripts/stages.py`` kept every stage, since no
+stage input had changed; sign-off and the project's own scripts ran on the
+same final database:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+     setup/func/SS: 0.006707 ns (at least 0), u_host_if.fill_tag[3]$_DFFE_PP_/QN to u_lookup.t_line[40]$_DFF_P_/D
+     hold/func/FF: 0.005371 ns (at least 0), spare_46_flop/QN to u_slice_s1.fill_line[8]$_DFF_P_/SI
+     output_hold/func/FF: 0.019026 ns (at least 0), u_merge_s3.hw_data[23]$_DFF_P_/QN to hw_data[407]
+   PASS  electrical   13 of 13 items passed
+     slew/func/SS: 0 pins over; worst u_slice_s3.u_fill_gate.u_icg/ENA 0.3028 ns (at most 0.32)
+   PASS  lvs          7 of 7 items passed, 862 s
+   PASS  power        4 of 4 items passed, 881 s    141.9 mW on the run test=workload,seed=1, mode func, corner TT
+   PASS  ir           2 of 2 items passed, 1637 s   VDD 1.2383 %, VSS 1.1357 %
+   PASS  drc          3 of 3 items passed, 1890 s   the deck ran on 174 of the die's 870 windows; 95160 markers lie in 17 rules that stock blocks break too, and are not judged
+   PASS  clocks       16 of 16 items passed, 2620 s
+     port_skew/func/SS/core_clk: 0.045762 ns (at most 0.0555); TT 0.03993; FF 0.037769
+     slew/func/TT: 43.699 ps (at most 60), u_merge_s3.merged_line[71]$_DFF_P_/CLK; 0 of 12002 pins over
+   PASS  goals        3 of 3 items passed       bench_hit_gbps 57.66, bench_hit_latency_cycles 5, die_area_um2 85651
+   SIGNOFF PASS rmac: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``lock`` is not applicable in this checkout, which lies outside the
+project's workspace; ``signoff run signoff/rmac.toml --only lock`` in the
+workspace at the same commit passed (2 of 2 items). ``runs/signoff.csv`` is
+this run's ``--record``.
+
+The project's own scripts, in the same ``make signoff``:
+
+.. code-block:: text
+
+   PASS utilization 45.6% (cells 12323 um2, macros 25281 um2, core 82530 um2, plan at the final database 46 +/- 2%)
+   PASS scan chains: lengths [796, 797, 797, 797, 797, 797, 797, 796, 797, 797, 797, 797, 797, 797, 797, 49], 0 scan flops off chain, 0 plain flops []
+   PASS coverage: worst point (67, 56) is 19.45 um from a spare, 0 of 82800 points beyond 20 um
+   PASS spare area 259.8 um2 is 2.11% of 12323 um2 of cells (2% wanted)
+   PASS vt: RVT 75089, LVT 8809, SLVT 4224, other 0, SLVT 4.8% of 88122 cells (35% allowed)
+   PASS scan flop SE pins on scan_en: 12002 of 12002
+
+.. code-block:: text
+
+   PASS scan shift: 16 chains, 12002 flops, 261 s
+   PASS reset: no control output unknown after reset, 48 s
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - sixth pass (without the moves)
+     - seventh pass
+   * - clock pin slew at TT
+     - 66.1 ps, 5 pins over 60
+     - 43.7 ps, none over
+   * - setup at SS / hold at FF
+     - +7.8 / +0.7 ps
+     - +6.7 / +5.4 ps
+   * - port register skew at SS, TT, FF
+     - 45.5, 39.5, 37.4 ps
+     - 45.8, 39.9, 37.8 ps
+   * - DRC, LVS, IR, power
+     - pass, pass, 1.24 / 1.13%, 141.9 mW
+     - pass, pass, 1.24 / 1.14%, 141.9 mW
+
+The layout picture of this final database is ``full_pass_7.png``
+(``scripts/layout_png.py``).
+
+A0's hand-off views were made from this final database beside the sign-off
+run (run record Hand-off views of revision A0, from the seventh pass).
+
+The sixth pass's routing round, read again
+------------------------------------------
+
+The sixth pass's record and ``flow/eco_clock.tcl`` say that the ECO routing
+round "did not converge" (519 markers after the router's first iteration,
+494 after its second). That is more than two iterations show: this pass's
+full detailed route stood at 26,708, 3,443 and 2,680 markers after its
+first three iterations, which rip up and route every region, and fell to 66
+in the fourth, the first that works only where markers are. The round was
+stopped 33 seconds into its third iteration. Whether it converges is
+therefore open; revision A1's round, which ``make signoff`` runs after A0's
+checks, is the test.

@@ -174,6 +174,29 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - -
      - views_1.rst
+   * - full pass 7
+     - 4106dc3 (placement and clock tree, from the trial above), 09d3cd8
+       (second hold round at global routing), 34a5a4c (pending rows removed)
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS rmac (27
+       passed); TT clock slew 43.7 ps
+     - +6.7 (sign-off); -0.1 at global routing (the flow's own report)
+     - 0
+     - +5.4 (sign-off); -4.1 before the second hold round at global
+       routing, +15.0 after it
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,983 (sign-off); 12,323 with taps and spares (own script)
+     - full_pass_7.rst
+   * - A0 hand-off views, from the seventh pass
+     - A0 at 34a5a4c (full pass 7's final database)
+     - every A0 view made and read back, as make targets at ``-j2``
+     - +6.71 (read-back timing of the views, ``func``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views_2.rst
 
 Function runs
 -------------
