@@ -217,7 +217,11 @@ estimates there.
 
 The views handed to the chip are those of the run that signs each revision
 off, and the runs table names that run. Until a run passes sign-off, the
-views are built from the latest full pass and are preliminary.
+views are built from the latest full pass and are preliminary. A0's views
+come from the final database of the seventh full pass, which signed A0 off
+(commit 34a5a4c); each was made and read back (run record Hand-off views of
+revision A0, from the seventh pass). A1 has no final database yet, so it has
+no views.
 
 Revision A1 is a metal-only change of A0 with the same footprint, pins, pin
 order and cell placement, so its LEF and GDS outline and its pins equal A0's.
@@ -230,5 +234,7 @@ Status
 ======
 
 The block is not signed off until one full sign-off run passes at every level.
+Revision A0 is signed off (SIGNOFF PASS in the seventh full pass, commit
+34a5a4c); revision A1 is not.
 For what is met and what is still open, see the Status section of the
 project overview, and for each finding the design review.
