@@ -114,14 +114,13 @@ proc eco_route {nets route_args} {
     utl::warn FLW 996 "ECO route: global routing took the wires of $lost more nets."
   }
 
-  # A metal-only change reuses the access points that the database holds.
-  # With a new or resized cell the router must find its own, since it stops
-  # on a pin that has none.
-  set args $route_args
-  if {$::eco_route_mode eq "metal"} {
-    lappend args -no_pin_access
-  }
-  detailed_route {*}$args
+  # The router finds the pins' access points itself in every mode. A0's
+  # database does not hold one for every pin: revision A1's round on the
+  # seventh pass's final database, told to reuse them (-no_pin_access),
+  # stopped in its third iteration with DRT-1231 at
+  # u_slice_s2.fill_line[123]/SE, on the scan enable net, which the rewire
+  # does not touch, when the router ripped that net up near a marker.
+  detailed_route {*}$route_args
   if {![design_is_routed]} {
     utl::error FLW 994 "ECO route: nets are left unrouted."
   }

@@ -197,6 +197,18 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - -
      - views_2.rst
+   * - A1 routing round, first
+     - A0 at 34a5a4c (full pass 7's final database)
+     - rewire (22 + 1 and 10 + 1 spares, 71 nets), then the round stopped in
+       its third iteration with DRT-1231 on an untouched scan enable pin
+       (490 markers after its second)
+     - -
+     - -
+     - -
+     - -
+     - 722, then 490 router markers
+     - A0's (no cell added or resized)
+     - a1_route_1.rst
 
 Function runs
 -------------

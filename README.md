@@ -78,9 +78,13 @@ What is open:
   there equals A0's (runs/a1_reserve_1.rst). Its routing round on the
   routed A0 database (`eco/eco_route.tcl`) costs about a full detailed
   route: the router rips up and routes every region of the die in its
-  first iterations. Earlier rounds were stopped after two iterations (494
-  and 649 markers); none has yet run to its end, so A1's routed database,
-  its sign-off, the layer XOR and its views have not run;
+  first two iterations (35 and 36 minutes, 722 and 490 markers, on the
+  seventh pass's final database). That round then stopped in its third
+  iteration with DRT-1231 on a scan enable pin that the rewire does not
+  touch, since it reused the database's pin access points, which do not
+  cover every pin; the round now computes them (runs/a1_route_1.rst,
+  untried). No round has yet run to its end, so A1's routed database, its
+  sign-off, the layer XOR and its views have not run;
 - the ECO stage's timing repair on the routed database is held off for the
   same routing cost; the stage judges the routed database and lists the
   clock sink moves it would make (none in the seventh pass);
