@@ -152,6 +152,12 @@ same final database:
    PASS  goals        3 of 3 items passed       bench_hit_gbps 57.66, bench_hit_latency_cycles 5, die_area_um2 85651
    SIGNOFF PASS rmac: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+Thread counts: synthesis, floorplan and placement ran at 12 threads in the
+sixth pass, the tree step at 8 (the trial's ``make cts CORES=8``), and
+global routing, detailed routing and the final stage at 12. The flow has
+not been rebuilt from an empty build folder at this commit, so whether the
+tree step gives the same database at 12 threads is not known.
+
 ``lock`` is not applicable in this checkout, which lies outside the
 project's workspace; ``signoff run signoff/rmac.toml --only lock`` in the
 workspace at the same commit passed (2 of 2 items). ``runs/signoff.csv`` is

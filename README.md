@@ -24,7 +24,9 @@ placement, the clock tree, routing and the final stage from the same
 checkout's run at 09d3cd8, whose stage inputs are the same
 (`scripts/stages.py` compares their content); that earlier run's sign-off
 had failed only because `signoff/pending` still listed the TT clock slew
-that now passes. Every check passes, and the project's own scripts pass on
+that now passes. The tree step in that build folder ran at 8 threads and
+routing at 12; the flow has not been rebuilt from an empty build folder at
+this commit. Every check passes, and the project's own scripts pass on
 the same database. Only SIGNOFF PASS is signed off.
 
 Revision A1 is **not signed off**: it has no routed database yet (see
