@@ -39,3 +39,23 @@ access points in metal mode too (about 6 minutes at A0's global routing).
 This changes no cell and no placement. It has not run yet, so whether the
 round ends with 0 markers is still open; A1's final database, its sign-off,
 the layer XOR, the spare counts on A1 and A1's views have not run.
+
+Second round, with the access points computed
+---------------------------------------------
+
+``make a1 CORES=12`` at 1649efb ran the round again with the fix above. The
+router computed the access points (4 min 57 s), then:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 731.
+   [INFO DRT-0199]   Number of violations = 490.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_slice_s2.fill_line\[123\]$_DFF_P_/SE does not have access point
+
+The same pin stopped it at the same point, so the reuse of the database's
+access points was not the cause; the fix stays, since it costs only the
+5 minutes. Not yet tried: routing the round before fill (A0's own route
+ran with no filler cells, and the metal-only round keeps them), and
+destroying the wires of the nets at such a pin so that the router connects
+them afresh. A1 is still not routed.

@@ -83,9 +83,8 @@ What is open:
   first two iterations (35 and 36 minutes, 722 and 490 markers, on the
   seventh pass's final database). That round then stopped in its third
   iteration with DRT-1231 on a scan enable pin that the rewire does not
-  touch, since it reused the database's pin access points, which do not
-  cover every pin; the round now computes them (runs/a1_route_1.rst,
-  untried). No round has yet run to its end, so A1's routed database, its
+  touch. A second round that let the router compute the access points
+  stopped at the same pin and iteration (runs/a1_route_1.rst). No round has yet run to its end, so A1's routed database, its
   sign-off, the layer XOR and its views have not run;
 - the ECO stage's timing repair on the routed database is held off for the
   same routing cost; the stage judges the routed database and lists the
