@@ -196,7 +196,8 @@ $(A1_RESULTS)/1_2_yosys.v: $(wildcard $(A1_SOURCES)/rtl/*.sv) flow/config.mk con
 
 # ECO stage on A0's final database. It writes A1's database, which takes the
 # place of the routed one in A1's work folder, and the spares it used.
-$(A1_RESULTS)/5_route.odb: $(FINAL) eco/a1_stage.tcl $(A1_REWIRE_TCL) $(A1_ROUTE_TCL)
+$(A1_RESULTS)/5_route.odb: $(FINAL) eco/a1_stage.tcl $(A1_REWIRE_TCL) $(A1_ROUTE_TCL) \
+		$(addprefix $(dir $(A1_ROUTE_TCL)),held_prepare.tcl held_route.tcl wire_shapes.tcl)
 	rm -f $(A1_RESULTS)/5_4_eco.odb $(A1_SPARES)
 	A1_START=$(CURDIR)/$(FINAL) A1_SPARES=$(CURDIR)/$(A1_SPARES) A1_REWIRE_TCL=$(A1_REWIRE_TCL) \
 		A1_ROUTE_TCL=$(A1_ROUTE_TCL) $(A1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/a1_stage.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -22,10 +22,11 @@ source [file join $flow_dir .. eco eco_route.tcl]
 # other far sinks (merge and fill lines that launch into the data macros)
 # stay as timed.
 # The moves are held off. Their routing round on the sixth pass's database
-# did not converge: 519 markers after the router's first iteration and 494
-# after its second, 31 minutes and up to 44 GB each, since the router steps
-# through the whole die in every iteration. Until the round converges, the
-# stage lists the moves it would make and keeps the database.
+# had 519 markers after the router's first iteration and 494 after its
+# second, 31 minutes and up to 44 GB each, since the router steps through
+# the whole die in every iteration; it was stopped early in its fourth
+# iteration, so whether it would have ended clean is not known. The stage
+# lists the moves it would make and keeps the database.
 set eco_clock_route 0
 set eco_sink_slew 50.0
 clock_sibling_moves 1 $eco_sink_slew
