@@ -209,6 +209,18 @@ of standard cells. A dash marks a figure the run did not reach.
      - 722, then 490 router markers
      - A0's (no cell added or resized)
      - a1_route_1.rst
+   * - A1 routed with every other net held (trial)
+     - A0 at 34a5a4c (full pass 7's final database), ``eco/`` at bcda3b5
+     - 71 nets routed in a scratch design, 0 markers in 21 minutes; own
+       scripts pass (XOR empty, 34 spares, coverage 19.47 um, 2.08%);
+       sign-off in part, stopped for memory (19 checks passed, nine not run)
+     - +6.7 (sign-off, in part)
+     - 0
+     - +5.4 (sign-off, in part)
+     - 0
+     - 0 router markers; sign-off lvs passes, drc not run
+     - A0's (no cell added, removed, resized or moved)
+     - a1_route_2.rst
 
 Function runs
 -------------
