@@ -29,8 +29,8 @@ routing at 12; the flow has not been rebuilt from an empty build folder at
 this commit. Every check passes, and the project's own scripts pass on
 the same database. Only SIGNOFF PASS is signed off.
 
-Revision A1 is **not signed off**: it has no routed database yet (see
-"What is open"). Release 1.0 has not been made.
+Revision A1 is **not signed off**: its routed database has passed part of
+sign-off in a trial (see "What is open"). Release 1.0 has not been made.
 
 The seventh pass closed the last open class of A0, clock pin slew at TT
 (66.1 ps in the sixth pass, 43.7 ps now): the tree step moves register
@@ -75,17 +75,16 @@ What is open:
   that pass design, bench and coverage on a patched copy
   (runs/a1_function_1.rst). `eco/a1_rewire.tcl` maps both changes onto
   spare cells (22 spare gates and one spare flop for the reserve, 10 and
-  one spare flop for the flag), and sign-off's `equiv` proves the rewired
-  globally routed database equal to the A1 RTL synthesized. A1's setup WNS
-  there equals A0's (runs/a1_reserve_1.rst). Its routing round on the
-  routed A0 database (`eco/eco_route.tcl`) costs about a full detailed
-  route: the router rips up and routes every region of the die in its
-  first two iterations (35 and 36 minutes, 722 and 490 markers, on the
-  seventh pass's final database). That round then stopped in its third
-  iteration with DRT-1231 on a scan enable pin that the rewire does not
-  touch. A second round that let the router compute the access points
-  stopped at the same pin and iteration (runs/a1_route_1.rst). No round has yet run to its end, so A1's routed database, its
-  sign-off, the layer XOR and its views have not run;
+  one spare flop for the flag). Routing those 71 nets in A0's database
+  itself stopped twice with DRT-1231 (runs/a1_route_1.rst); since bcda3b5
+  they are routed in a scratch design in which every other net is held
+  fixed, and their wires are replayed on the database. A trial on the
+  seventh pass's database routed them with 0 markers in 21 minutes; the
+  layer XOR against A0 was empty, the spare checks passed on A1 (34 spares
+  used, worst point 19.47 um, 2.08%), and 19 sign-off checks passed,
+  among them frozen, equiv, slack (+6.7 ps, +5.4 ps), electrical and lvs,
+  before that run was stopped for memory (runs/a1_route_2.rst). A1 is not
+  signed off until a clean `make signoff` passes it;
 - the ECO stage's timing repair on the routed database is held off for the
   same routing cost; the stage judges the routed database and lists the
   clock sink moves it would make (none in the seventh pass);
