@@ -221,6 +221,16 @@ of standard cells. A dash marks a figure the run did not reach.
      - 0 router markers; sign-off lvs passes, drc not run
      - A0's (no cell added, removed, resized or moved)
      - a1_route_2.rst
+   * - A1 hand-off views, from the trial database
+     - A1 trial database (A0 at 34a5a4c, ``eco/`` at bcda3b5)
+     - every A1 view made and read back, as make targets at ``-j1``
+     - +6.72 (read-back timing of the views, ``func``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views_3.rst
 
 Function runs
 -------------
