@@ -220,8 +220,10 @@ off, and the runs table names that run. Until a run passes sign-off, the
 views are built from the latest full pass and are preliminary. A0's views
 come from the final database of the seventh full pass, which signed A0 off
 (commit 34a5a4c); each was made and read back (run record Hand-off views of
-revision A0, from the seventh pass). A1 has no final database yet, so it has
-no views.
+revision A0, from the seventh pass). A1's views come from the final database
+of an A1 trial on that A0 database (commit bcda3b5); each was made and read
+back (run record Hand-off views of revision A1, from the trial database).
+A1 is not signed off, so its views are preliminary.
 
 Revision A1 is a metal-only change of A0 with the same footprint, pins, pin
 order and cell placement, so its LEF and GDS outline and its pins equal A0's.
