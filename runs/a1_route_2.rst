@@ -127,7 +127,11 @@ electrical, slack (36 of 36; setup +6.7 ps at SS and hold +5.4 ps at FF,
 as A0's), corners, macros, gatesim (24 of 24), lvs, power, mutants and
 equiv (every output, register, clock, reset and macro input proved equal
 to A1's RTL synthesized, with ``scan_en`` = 0). Not run here: routing, ir,
-drc, rtl, clocks, sdc, constrained, exceptions and goals. An earlier
+drc, rtl, clocks, sdc, constrained, exceptions and goals. A second try of
+those, one group at a time from 09:09, was stopped in its first group
+(rtl) at 09:14 for the same reason; the rtl check had passed on A1's
+rewired globally routed database before (run record Revision A1 reserve
+register). An earlier
 partial run (frozen, equiv, size, structure) gave the ECO's figures:
 cells added, removed, resized and moved 0, nets rerouted 71.
 
