@@ -231,6 +231,17 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - -
      - views_3.rst
+   * - release run, A0
+     - bcda3b5, clean checkout, empty build folder
+     - ``make signoff CORES=12``: SIGNOFF PASS rmac (27 passed), every
+       figure as in the seventh pass
+     - +6.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,983 (sign-off); 12,323 with taps and spares (own script)
+     - release_1.rst
 
 Function runs
 -------------

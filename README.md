@@ -17,17 +17,13 @@ cells in green.
 
 ## Status
 
-**Revision A0 (`rmac`) is signed off** by the seventh full pass: `make
-signoff CORES=12` in a clean checkout of 34a5a4c gave `SIGNOFF PASS rmac`
-(runs/full_pass_7.rst). Its build folder kept synthesis, floorplan,
-placement, the clock tree, routing and the final stage from the same
-checkout's run at 09d3cd8, whose stage inputs are the same
-(`scripts/stages.py` compares their content); that earlier run's sign-off
-had failed only because `signoff/pending` still listed the TT clock slew
-that now passes. The tree step in that build folder ran at 8 threads and
-routing at 12; the flow has not been rebuilt from an empty build folder at
-this commit. Every check passes, and the project's own scripts pass on
-the same database. Only SIGNOFF PASS is signed off.
+**Revision A0 (`rmac`) is signed off**: `make signoff CORES=12` in a clean
+checkout of bcda3b5 with an empty build folder rebuilt the flow from the
+RTL, every stage at 12 threads, and gave `SIGNOFF PASS rmac` with every
+figure equal to the seventh pass's (runs/release_1.rst); the seventh pass
+(34a5a4c, runs/full_pass_7.rst) had first signed it off from a build folder
+that kept earlier stages. Every check passes, and the project's own
+scripts pass on the same database. Only SIGNOFF PASS is signed off.
 
 Revision A1 is **not signed off**: its routed database has passed part of
 sign-off in a trial (see "What is open"). Release 1.0 has not been made.
