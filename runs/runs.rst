@@ -231,6 +231,18 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - -
      - views_3.rst
+   * - ``make views`` end to end, trial databases
+     - A0 at 34a5a4c, A1 trial (``eco/`` and ``Makefile`` at bcda3b5)
+     - ``make -j2 views CORES=4`` from an empty views folder: every view of
+       both revisions made and read back, status 0, 1 h 3 min (A1 rebuilt
+       on a file date)
+     - +6.71 (A0), +6.72 (A1), read-back timing of the views, ``func``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views_4.rst
    * - release run, A0
      - bcda3b5, clean checkout, empty build folder
      - ``make signoff CORES=12``: SIGNOFF PASS rmac (27 passed), every

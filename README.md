@@ -62,7 +62,7 @@ The table is from the seventh pass. The column "run" names the record in
 | coverage | 90% lines and branches | 99.7% lines, 99.3% branches | full_pass_7, 34a5a4c |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is shown unobservable at the ports | full_pass_7, 34a5a4c; mutants_2 |
 | scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,002 flops shift; no control output unknown | full_pass_7, 34a5a4c |
-| hand-off views (A0) | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, each read back | all made and read back from this pass's final database, as make targets one by one (`make views` not run) | views_2, 34a5a4c |
+| hand-off views (A0) | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, each read back | all made and read back from this pass's final database by `make views` from an empty views folder | views_4, 34a5a4c (views scripts as at bcda3b5) |
 | protocol models | pass | `make model` passes | protocol models note |
 
 What is open:
@@ -84,7 +84,11 @@ What is open:
 - the ECO stage's timing repair on the routed database is held off for the
   same routing cost; the stage judges the routed database and lists the
   clock sink moves it would make (none in the seventh pass);
-- `make views` end to end (it builds A1 too) and A1's views;
+- the views of the release run: `make views` ran end to end on the
+  seventh pass's A0 database and the A1 trial's database (every view made
+  and read back, runs/views_4.rst), not yet on the release run's;
+- A1's make rules follow file dates, so A1's ECO stage runs again when A0's
+  final database only gets a new date (about 35 minutes at 4 threads);
 - release 1.0.
 
 ## Layout of the repository
