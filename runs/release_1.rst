@@ -93,5 +93,107 @@ at 3b1c5ba, whose sign-off files are bcda3b5's, passed (2 of 2 items).
 Revision A1
 -----------
 
-A1's build and sign-off were still running when this part of the record
-was written.
+The same ``make signoff`` went on to build A1: the patched sources were
+synthesized with A0's settings (6 minutes), and ``eco/a1_stage.tcl`` read
+A0's final database, rewired the spares and routed the changed nets with
+every other net held (11:48 to 12:00, 12 threads):
+
+.. code-block:: text
+
+   a1_rewire: reserve uses 22 spare gates and 1 spare flops
+   a1_rewire: flag uses 10 spare gates and 1 spare flops
+   [INFO FLW-0981] A1: 71 nets changed by the rewire.
+   [INFO FLW-1022] Held nets: 89369 nets held as special nets (716364 wire shapes, 908601 vias), 71 nets to route.
+   [INFO DRT-0199]   Number of violations = 124.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 2048 um.
+   Total number of vias = 1440.
+   [INFO DRT-0267] cpu time = 01:10:16, elapsed time = 00:07:40, memory = 7073.03 (MB), peak = 8981.10 (MB)
+   [INFO FLW-1036] ECO route: wires of 71 nets replayed.
+   [INFO FLW-0983] A1: 34 spare cells used, listed in .../5_4_eco_spares.txt.
+
+The router's markers went as in the trial at 4 threads (run record
+Revision A1, routed with every other net held). The final stage and GDS
+followed (12:00 to 12:14), then ``signoff run signoff/rmac_a1.toml``
+(12:14 to 13:11):
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  crossings    7 of 7 items passed
+   PASS  frozen       11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  drc          3 of 5 items passed, 2207 s
+     fail rule/M2.S.6: 5 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (41.36, 78.36) in rmac, (240.51, 44.45) in rmac, (47.62, 86.81) in rmac and 2 more; stock blocks have none
+     fail rule/M3.S.6: 11 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (41.21, 78.47) in rmac, (41.36, 78.36) in rmac, (43.05, 78.89) in rmac and 8 more; stock blocks have none
+     note: the deck ran on 174 of the die's 870 windows; --seed draws others
+   PASS  rtl          6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          23 of 23 items passed
+   FAIL  routing      4 of 6 items passed, 3334 s
+     fail rules/Corner_Spacing/M2: 5 in .../signoff/rmac_a1/routing/violations.txt: _005574_ and net22752 at 42.005 80.667 um, _006140_ and net27706 at 41.358 78.363 um, _017696_ and _053976_ at 240.510 44.451 um and 2 more
+     fail rules/Corner_Spacing/M3: 11 in .../signoff/rmac_a1/routing/violations.txt: _005572_ and _045073_ at 43.047 78.893 um, _005572_ and net16614 at 43.515 79.291 um, _005574_ and _048374_ at 42.147 80.399 um and 8 more
+   PASS  goals        7 of 7 items passed
+   figures: ... setup_slack_ns=0.006718 hold_slack_ns=0.005381 timed_endpoints=54974 ...
+   SIGNOFF FAIL rmac_a1 (not signed off): 26 passed; failed: routing, drc; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+A1 is **not signed off**. Its routing check, which applies the kit's
+router rules over the whole die, finds 16 corner spacing pairs (5 on M2,
+11 on M3), and the deck finds the same 16 in its sampled windows as
+M2.S.6 and M3.S.6 markers. A0's sign-off found none in these rules. Every
+other check passes: frozen (no cell added, removed, resized or moved;
+ports, clock tree, pins, pin order, outline, base layers and the M8/M9
+power layers unchanged), equiv and rtl, slack (setup +6.7 ps, hold +5.4
+ps), clocks, electrical, lvs, ir, power and the bench with A1's directed
+tests. ``runs/signoff.csv`` holds this run's ``--record`` for both
+revisions, and ``signoff/pending`` lists the four failing items.
+
+Cause of the DRC misses
+-----------------------
+
+Each marker lies at a wire of the ECO. The first, at (41.36, 78.36) um,
+lies between the M2 end of ECO net ``_006140_`` (a wire from x 41.076 to
+41.346 um at y 78.372 to 78.390 um, with a via at its end) and the M2 end
+of the untouched net ``net27706`` (x 41.364 to 41.490 um, y 78.336 to
+78.354 um): corner to corner 18 nm apart in each direction. The others
+lie at ECO nets ``_017696_``, ``a1_reserve_next_B2_2``, ``_005572_``,
+``spare_155_tie_low``, ``a1_reserve_permit_n`` and ``_006142_`` next to
+held nets (shapes listed from A1's final database with a probe of the
+project's wire-shape procedure). So the scratch design's router, which
+saw every held net as a special net's fixed shapes and ended with 0
+markers of its own, placed the new wires' ends diagonally closer to held
+wires than the kit's corner spacing rule allows, while in A0's own
+routing, with every net regular, no such pair is found. Each pair joins
+an ECO wire and a held one, never two ECO wires, so the router applied
+the rule among its own wires but not against a special net's shapes;
+that is the explanation that fits, and it has not been read in the
+router's code.
+
+Not yet tried: routing the held neighbours of the new wires as regular
+nets again (for instance only those within a few tracks of a new wire),
+so that the router treats those pairs as it does in a full route; or
+checking the scratch design's result with the deck, window by window,
+before the replay. Every change to the held method is judged on this
+DRC, on all windows that hold an ECO wire, not only the sampled ones.

@@ -254,6 +254,19 @@ of standard cells. A dash marks a figure the run did not reach.
      - 0 router markers; sign-off drc and lvs pass
      - 11,983 (sign-off); 12,323 with taps and spares (own script)
      - release_1.rst
+   * - release run, A1
+     - bcda3b5, the same run
+     - A1 from A0's final database, 71 nets routed with every other net
+       held, 0 router markers; SIGNOFF FAIL rmac_a1: 26 passed, routing
+       and drc fail on 16 corner spacing pairs at the ECO's wires
+     - +6.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 16 corner spacing pairs (routing check), 5 M2.S.6 and 11 M3.S.6
+       (drc); lvs passes
+     - A0's (no cell added, removed, resized or moved)
+     - release_1.rst
 
 Function runs
 -------------
