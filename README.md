@@ -95,6 +95,11 @@ What is open or weak:
   runs/views_4.rst);
 - the views were made from the seventh pass's A0 database and the A1
   trial's database, not from the release run's;
+- revision A1's 16 corner spacing pairs (routing and drc checks), and with
+  them A1's sign-off and release 1.0. The next step is to route the held
+  neighbours of the new wires as regular nets, so that the router keeps
+  its corner rule against them, and to judge that on sign-off's routing
+  check over the whole die.
 
 ## Layout of the repository
 
