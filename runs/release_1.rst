@@ -170,6 +170,25 @@ ps), clocks, electrical, lvs, ir, power and the bench with A1's directed
 tests. ``runs/signoff.csv`` holds this run's ``--record`` for both
 revisions, and ``signoff/pending`` lists the four failing items.
 
+The project's own scripts on A1's final database, in the same run (they
+all passed; the run ended at 13:21 after 5 h 56 min, with make's status 2
+for A1's sign-off):
+
+.. code-block:: text
+
+   PASS utilization 45.6% (cells 12323 um2, macros 25281 um2, core 82530 um2, plan at the final database 46 +/- 2%)
+   PASS spares used by the ECO: 34 of 2128, left out below, 0 not spares []
+   PASS coverage: worst point (67, 81) is 19.47 um from a spare, 0 of 82800 points beyond 20 um
+   PASS spare area 256.3 um2 is 2.08% of 12323 um2 of cells (2% wanted)
+   PASS scan shift: 16 chains, 12002 flops, 272 s
+   PASS reset: no control output unknown after reset, 56 s
+   PASS 23 non-routing layers with shapes, 19 routing layers left out
+   PASS layer XOR: 0 failures
+   change     gates flops  spares
+   reserve       22     1  spare_128_buf spare_128_mux spare_12_buf ...
+   flag          10     1  spare_188_nand2 spare_188_nor2 spare_189_nand2 ...
+   PASS each change uses at most 30 spare gates
+
 Cause of the DRC misses
 -----------------------
 

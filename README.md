@@ -39,7 +39,7 @@ SIGNOFF PASS is signed off.
   resized or moved and A0's ports, clock tree, pins, pin order, outline,
   base layers and M8/M9 power layers unchanged; `equiv` proves it equal to
   A1's RTL synthesized; the project's layer XOR finds every non-routing GDS
-  layer equal to A0's (trial, runs/a1_route_2.rst). Its routing and drc
+  layer equal to A0's. Its routing and drc
   checks fail: 5 corner spacing pairs on M2 and 11 on M3, each between a
   new wire and a held one, which the router, seeing the held nets as
   special nets, did not keep apart; `signoff/pending` lists them, and the
@@ -67,8 +67,8 @@ commit bcda3b5) unless the column "run" names another record in `runs/`.
 | die area | at most 85,700 um2 | 85,651 um2 (578.88 x 147.96 um) | the same outline | release_1 |
 | utilization | 46% | 45.6% of the core (cells 12,323 um2, macros 25,281 um2, core 82,530 um2) | 45.6% | release_1 |
 | SLVT share | at most 35% of cells | 4.8% | 4.8% | release_1 |
-| spare cells | 2% of cell area, every point within 20 um | 2.11%, worst point 19.45 um | 2.08%, worst point 19.47 um, with the 34 spares that the ECO took left out | release_1 (A1: a1_route_2) |
-| metal-only change | at most 30 spare gates per change, no cell added, moved, resized or removed | - | reserve 22 gates and 1 flop, flag 10 gates and 1 flop; 0 cells added, removed, resized or moved; 71 nets rerouted; XOR of 23 non-routing layers against A0 empty | release_1 (XOR and spares: a1_route_2) |
+| spare cells | 2% of cell area, every point within 20 um | 2.11%, worst point 19.45 um | 2.08%, worst point 19.47 um, with the 34 spares that the ECO took left out | release_1 |
+| metal-only change | at most 30 spare gates per change, no cell added, moved, resized or removed | - | reserve 22 gates and 1 flop, flag 10 gates and 1 flop; 0 cells added, removed, resized or moved; 71 nets rerouted; XOR of 23 non-routing layers against A0 empty | release_1 |
 | routing layers | signals on M1 to M7 | M2 to M7; 0 router markers; sign-off's routing check passes | M2 to M7; 0 markers of the router's own; **sign-off's routing check fails** on 16 corner spacing pairs | release_1 |
 | static IR drop | within 3% per rail | VDD 1.24%, VSS 1.14%, fed at the bump sites | pass (ir 2 of 2) | release_1 |
 | clocks | port registers within 55.5 ps of the mean; clock pin slew at TT at most 60 ps | port skew 45.8 ps at SS, 39.9 at TT, 37.8 at FF; clock pin slew 43.7 ps at TT | pass (clocks 16 of 16; the clock tree is A0's, unchanged) | release_1 |
