@@ -114,17 +114,27 @@ model:
 FINAL := $(RESULTS)/6_final.odb
 FINAL_NETLIST := $(RESULTS)/6_final.v
 
-# Revision A1 is built and judged after A0's checks, and A0's checks run
-# even when A1 cannot be built.
+# Revision A1 is built beside A0's checks, from A0's final database (made
+# by this target's prerequisite, so the background build leaves A0's stages
+# alone), with its output in build/a1.log, which is printed once A0's checks
+# are done; A1 is judged after them. A0's checks run even when A1 cannot be
+# built. Beside A0's sign-off (about 6 GB), A1's ECO stage takes about 10 GB.
+A1_LOG := build/a1.log
+
 signoff: final
 	status=0; \
+	rm -f $(A1_LOG) $(A1_LOG).status; \
+	( ( $(MAKE) --no-print-directory a1_sources && $(MAKE) --no-print-directory a1_build ) >$(A1_LOG) 2>&1; \
+		echo $$? >$(A1_LOG).status ) & a1_build=$$!; \
 	signoff run signoff/rmac.toml --record --out build/signoff/rmac || status=1; \
 	openroad -python scripts/check_floorplan.py $(FINAL) flow/config.mk final || status=1; \
 	openroad -python scripts/check_spares.py $(FINAL) || status=1; \
 	openroad -exit -no_splash -db $(FINAL) scripts/check_vt.tcl || status=1; \
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) --work build/gatesim/scan_shift || status=1; \
 	python3 scripts/reset_x.py $(FINAL_NETLIST) --work build/gatesim/reset_x || status=1; \
-	if $(MAKE) --no-print-directory a1; then \
+	wait $$a1_build; \
+	echo "Revision A1 build, from $(A1_LOG):"; cat $(A1_LOG); \
+	if [ "$$(cat $(A1_LOG).status 2>/dev/null)" = 0 ]; then \
 		$(MAKE) --no-print-directory signoff_a1 || status=1; \
 	else \
 		echo "FAIL revision A1 was not built"; status=1; \
@@ -197,7 +207,7 @@ $(A1_RESULTS)/1_2_yosys.v: $(wildcard $(A1_SOURCES)/rtl/*.sv) flow/config.mk con
 # ECO stage on A0's final database. It writes A1's database, which takes the
 # place of the routed one in A1's work folder, and the spares it used.
 $(A1_RESULTS)/5_route.odb: $(FINAL) eco/a1_stage.tcl $(A1_REWIRE_TCL) $(A1_ROUTE_TCL) \
-		$(addprefix $(dir $(A1_ROUTE_TCL)),held_prepare.tcl held_route.tcl wire_shapes.tcl)
+		$(addprefix $(dir $(A1_ROUTE_TCL)),held_prepare.tcl held_route.tcl held_check.tcl wire_shapes.tcl)
 	rm -f $(A1_RESULTS)/5_4_eco.odb $(A1_SPARES)
 	A1_START=$(CURDIR)/$(FINAL) A1_SPARES=$(CURDIR)/$(A1_SPARES) A1_REWIRE_TCL=$(A1_REWIRE_TCL) \
 		A1_ROUTE_TCL=$(A1_ROUTE_TCL) $(A1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/a1_stage.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -4,6 +4,8 @@
 # other routed net is a special net whose wires are fixed shapes. The
 # detailed router neither rips up nor reroutes special nets, so routing that
 # DEF changes only the nets to route. The database itself is not written.
+# The nets to route are the ECO's nets without wires in the first round;
+# later rounds add held nets with their wires (see eco/eco_route.tcl).
 set database $::env(ECO_HELD_ODB)
 set route_list $::env(ECO_HELD_NETS)
 set scratch_def $::env(ECO_HELD_DEF)
@@ -31,10 +33,10 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   set wire [$net getWire]
+  # A net to route keeps the wires that it has: the ECO's nets have none in
+  # the first round, and in later rounds they and the held nets at a marker
+  # of the rule check keep theirs, which the router mends at its markers.
   if {[dict exists $to_route $name]} {
-    if {$wire ne "NULL"} {
-      utl::error FLW 1020 "Held nets: net $name, which is to be routed, still has wires."
-    }
     continue
   }
   # A net without wires that is not to be routed (one with a single pin,
