@@ -124,7 +124,8 @@ A1_LOG := build/a1.log
 signoff: final
 	status=0; \
 	rm -f $(A1_LOG) $(A1_LOG).status; \
-	( ( $(MAKE) --no-print-directory a1_sources && $(MAKE) --no-print-directory a1_build ) >$(A1_LOG) 2>&1; \
+	( ( $(MAKE) --no-print-directory a1_sources && $(MAKE) --no-print-directory a1_stamp && \
+		$(MAKE) --no-print-directory a1_build ) >$(A1_LOG) 2>&1; \
 		echo $$? >$(A1_LOG).status ) & a1_build=$$!; \
 	signoff run signoff/rmac.toml --record --out build/signoff/rmac || status=1; \
 	openroad -python scripts/check_floorplan.py $(FINAL) flow/config.mk final || status=1; \
@@ -192,7 +193,26 @@ a1_sources:
 
 # A second make reads the copy's file list once the copy exists.
 a1: final a1_sources
+	$(MAKE) --no-print-directory a1_stamp
 	$(MAKE) --no-print-directory a1_build
+
+# A1's ECO stage runs again when the content of its inputs changes, not their
+# dates: every make gives A0's final database a new date (scripts/stages.py
+# keeps a stage by its inputs' content and renews its outputs' dates). The
+# stamp holds the inputs' digests and is written only when they differ.
+A1_ECO_INPUTS = $(FINAL) $(RESULTS)/6_final.sdc eco/a1_stage.tcl $(A1_REWIRE_TCL) $(A1_ROUTE_TCL) \
+	$(addprefix $(dir $(A1_ROUTE_TCL)),held_prepare.tcl held_route.tcl held_check.tcl wire_shapes.tcl)
+A1_ECO_STAMP := $(A1_WORK)/stamps/eco.sha
+
+.PHONY: a1_stamp
+a1_stamp:
+	mkdir -p $(dir $(A1_ECO_STAMP))
+	sha256sum $(A1_ECO_INPUTS) >$(A1_ECO_STAMP).new
+	if cmp -s $(A1_ECO_STAMP).new $(A1_ECO_STAMP); then \
+		rm $(A1_ECO_STAMP).new; echo "A1 ECO stage: inputs unchanged"; \
+	else \
+		mv $(A1_ECO_STAMP).new $(A1_ECO_STAMP); echo "A1 ECO stage: inputs changed or never built"; \
+	fi
 
 a1_build: $(A1_RESULTS)/1_2_yosys.v $(A1_FINAL) $(A1_RESULTS)/6_final.gds
 
@@ -206,8 +226,7 @@ $(A1_RESULTS)/1_2_yosys.v: $(wildcard $(A1_SOURCES)/rtl/*.sv) flow/config.mk con
 
 # ECO stage on A0's final database. It writes A1's database, which takes the
 # place of the routed one in A1's work folder, and the spares it used.
-$(A1_RESULTS)/5_route.odb: $(FINAL) eco/a1_stage.tcl $(A1_REWIRE_TCL) $(A1_ROUTE_TCL) \
-		$(addprefix $(dir $(A1_ROUTE_TCL)),held_prepare.tcl held_route.tcl held_check.tcl wire_shapes.tcl)
+$(A1_RESULTS)/5_route.odb: $(A1_ECO_STAMP)
 	rm -f $(A1_RESULTS)/5_4_eco.odb $(A1_SPARES)
 	A1_START=$(CURDIR)/$(FINAL) A1_SPARES=$(CURDIR)/$(A1_SPARES) A1_REWIRE_TCL=$(A1_REWIRE_TCL) \
 		A1_ROUTE_TCL=$(A1_ROUTE_TCL) $(A1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/a1_stage.tcl RUN_LOG_NAME_STEM=5_4_eco
