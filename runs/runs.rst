@@ -267,6 +267,19 @@ of standard cells. A dash marks a figure the run did not reach.
        (drc); lvs passes
      - A0's (no cell added, removed, resized or moved)
      - release_1.rst
+   * - A1 with rule-check rounds (trial)
+     - A0 of the release run at bcda3b5, ``eco/`` at dbd02be
+     - ECO stage: markers at new shapes 20, 2, 1, 0 in four rounds, 16
+       held nets added kept their wires; sign-off's routing check stopped
+       for memory before a verdict
+     - -
+     - -
+     - -
+     - 0
+     - 0 router markers, 0 markers of the router's rule check at new
+       shapes
+     - A0's (no cell added, removed, resized or moved)
+     - a1_route_3.rst
 
 Function runs
 -------------
