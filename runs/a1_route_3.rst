@@ -30,9 +30,9 @@ of its own, runs the router's rule check on the ECO's database, where every
 net is regular, over boxes around the shapes that the start database did
 not have: squares of 15 um within 1 um of a new shape, joined along each
 row up to 105 um, each grown by 1 um. A marker counts when its box, grown
-by 0.1 um, meets a new shape of one of its nets; markers elsewhere (the
-check also reports markers along the boxes' edges, on held nets only) were
-in the start database. The nets with a new shape at a marker lose their
+by 0.1 um, meets a new shape of one of its nets. Markers elsewhere involve
+only wires of the start database, on which sign-off's routing check passed
+(the single-box try below reported 357 of them). The nets with a new shape at a marker lose their
 wires and are routed again in the next round, in which the other nets at
 the marker are regular nets that keep their wires. The router then applies
 all its rules between them, and rips up a net that keeps its wires only at
