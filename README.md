@@ -140,6 +140,8 @@ modes; its repair is held off), `make final` (each stage is kept while its input
 content is unchanged), `make model` (protocol models, outside CI), `make signoff`
 (the layout, the full `signoff run`, and the project's own scripts: final
 utilization, spare coverage, Vt mix, a scan shift simulation through every
-chain and a four-state reset simulation, then the same for revision A1 with
-the layer XOR against A0), `make a1` (revision A1 from A0's final database),
+chain and a four-state reset simulation; revision A1 is built beside A0's
+checks, its output in `build/a1.log`, then judged the same way, with the
+layer XOR against A0), `make a1` (revision A1 from A0's final database; its
+ECO stage runs again only when the content of its inputs changes),
 `make views` (hand-off views of both revisions, each read back once).
