@@ -280,6 +280,29 @@ of standard cells. A dash marks a figure the run did not reach.
        shapes
      - A0's (no cell added, removed, resized or moved)
      - a1_route_3.rst
+   * - release run, A0
+     - A0 stages from a clean build at 1a4686c, ``make signoff`` at 3505052
+     - SIGNOFF PASS rmac (27 passed); every database and figure as in the
+       previous release run (final database SHA-1 equal)
+     - +6.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,983 (sign-off); 12,323 with taps and spares (own script)
+     - release_2.rst
+   * - hand-off views of release 1.0
+     - the release run's clone at 3505052
+     - ``make -j2 views CORES=4`` from an empty views folder: every view of
+       both revisions made and read back, status 0, 16 min (A1 kept by
+       content)
+     - +6.71 (A0 and A1, read-back timing of the views, ``func``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views_5.rst
 
 Function runs
 -------------
