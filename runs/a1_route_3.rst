@@ -121,3 +121,6 @@ after 19 minutes, at 2.3 GB of available memory, before its first verdict.
 The drc check was not run. So the fix is judged by the next release run's
 sign-off of A1, not here; the rounds' own check (the router's rule check,
 the engine of sign-off's routing check) found no marker at a new shape.
+That release run (run record "Release run: make signoff at 3505052, A0
+stages from a clean build at 1a4686c") repeated these rounds and gave
+``SIGNOFF PASS rmac_a1``, its routing and drc checks passing.

@@ -291,6 +291,18 @@ of standard cells. A dash marks a figure the run did not reach.
      - 0 router markers; sign-off drc and lvs pass
      - 11,983 (sign-off); 12,323 with taps and spares (own script)
      - release_2.rst
+   * - release run, A1
+     - 3505052, the same run
+     - A1 from A0's final database, 71 nets routed with every other net
+       held, rule-check rounds 20, 2, 1, 0; SIGNOFF PASS rmac_a1 (28
+       passed); own scripts pass (XOR empty, 22 and 10 spare gates)
+     - +6.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0 router markers; sign-off routing, drc and lvs pass
+     - A0's (no cell added, removed, resized or moved)
+     - release_2.rst
    * - hand-off views of release 1.0
      - the release run's clone at 3505052
      - ``make -j2 views CORES=4`` from an empty views folder: every view of

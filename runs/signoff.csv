@@ -25,7 +25,7 @@ rmac_a1,hold_slack_ns,0.005381
 rmac_a1,max_delays_ns,1.111
 rmac_a1,period_ns,1.11
 rmac_a1,power_mw,141.849
-rmac_a1,setup_slack_ns,0.006718
+rmac_a1,setup_slack_ns,0.006707
 rmac_a1,synth_cells,75537
 rmac_a1,timed_endpoints,54974
-rmac_a1,wire_length_um,786806
+rmac_a1,wire_length_um,786809
