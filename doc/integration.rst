@@ -216,14 +216,11 @@ the timing models and any timing read from them at the chip level are
 estimates there.
 
 The views handed to the chip are those of the run that signs each revision
-off, and the runs table names that run. Until a run passes sign-off, the
-views are built from the latest full pass and are preliminary. A0's views
-come from the final database of the seventh full pass, which signed A0 off
-(commit 34a5a4c); each was made and read back (run record Hand-off views of
-revision A0, from the seventh pass). A1's views come from the final database
-of an A1 trial on that A0 database (commit bcda3b5); each was made and read
-back (run record Hand-off views of revision A1, from the trial database).
-A1 is not signed off, so its views are preliminary.
+off, and the runs table names that run. Both revisions' views come from
+the final databases of the release run of release 1.0 (commit 3505052,
+run record release_2), which signed A0 and A1 off; ``make views`` made
+each view and read it back in that run's work folder (run record Hand-off
+views of release 1.0).
 
 Revision A1 is a metal-only change of A0 with the same footprint, pins, pin
 order and cell placement, so its LEF and GDS outline and its pins equal A0's.
@@ -236,7 +233,7 @@ Status
 ======
 
 The block is not signed off until one full sign-off run passes at every level.
-Revision A0 is signed off (SIGNOFF PASS in the seventh full pass, commit
-34a5a4c); revision A1 is not.
+Revision A0 and revision A1 are signed off (SIGNOFF PASS for both in the
+release run of release 1.0, commit 3505052, run record release_2).
 For what is met and what is still open, see the Status section of the
 project overview, and for each finding the design review.
