@@ -25,7 +25,7 @@ rmac_a1`, with every script of the project's own passing on both
 How the release run was made: a fresh clone of 1a4686c with an empty build
 folder ran `make final CORES=12` (A0 from the RTL to GDS); its checkout then
 moved to 3505052, which changes only `eco/`, the Makefile's sign-off and A1
-rules, `signoff/pending` and records, none of them an input of A0's stages;
+rules, `signoff/pending`, README and records, none of them an input of A0's stages;
 and `make signoff CORES=12` kept every A0 stage by its inputs' content,
 signed A0 off, built A1 from A0's final database and signed it off. It was
 one clean build in two make calls at two commits, not a single `make
