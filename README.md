@@ -111,10 +111,10 @@ What is open or weak:
   follow the dates that each make renews on A0's kept stages (16 minutes
   for both revisions at `-j2 CORES=4`); A1's ECO stage follows its inputs'
   content;
-- CI was last run locally on the commits before the release (see
-  runs/check_scripts.rst); the two CI runs tried beside this release run
-  were stopped by the memory guard during A0's detailed routing, after the
-  sign-off part of one had passed.
+- CI (`.ci/run` with an empty `HOME`) passed from a clean clone of
+  3f6ed81, after the release run, in 20 min 43 s; two earlier tries beside
+  the release run were stopped by the memory guard during A0's detailed
+  routing.
 
 ## Layout of the repository
 
