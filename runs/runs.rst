@@ -315,6 +315,41 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - -
      - views_5.rst
+   * - release run, single call, A0
+     - a clean checkout of 3505052, one ``make signoff CORES=12``
+     - SIGNOFF PASS rmac (27 passed); every database and figure as in the
+       earlier release runs (final database SHA-1 equal); own scripts pass
+     - +6.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,983 (sign-off); 12,323 with taps and spares (own script)
+     - release_3.rst
+   * - release run, single call, A1
+     - 3505052, the same run
+     - A1 from A0's final database, rule-check rounds 20, 2, 1, 0; SIGNOFF
+       PASS rmac_a1 (28 passed); own scripts pass (XOR empty, 22 and 10
+       spare gates); routed database SHA-1 equal to the earlier run's
+     - +6.7 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0 router markers; sign-off routing, drc and lvs pass
+     - A0's (no cell added, removed, resized or moved)
+     - release_3.rst
+   * - hand-off views, single-call release run
+     - the clone of that run at 3505052
+     - ``make -j2 views CORES=4`` from an empty views folder: every view of
+       both revisions made and read back, status 0, 16 min (A1 kept by
+       content); Liberty models equal to views_5's
+     - +6.71 (A0 and A1, read-back timing of the views, ``func``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views_6.rst
 
 Function runs
 -------------

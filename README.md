@@ -11,29 +11,26 @@ sixteen 256x128 data macros and four 256x64 tag macros in a 4:1 strip.
 
 ![final layout](runs/release_2.png)
 
-The picture is A0's final database from the release run (runs/release_2.rst),
+The picture is A0's final database from the release run (runs/release_3.rst),
 drawn by `scripts/layout_png.py`: macros in blue, standard cells by density,
-spare cells in green.
+spare cells in green. Drawn from the earlier release runs' databases, which
+are bit-identical, it is the same picture byte for byte.
 
 ## Status
 
 **Release 1.0 is commit 3505052: revision A0 (`rmac`) and revision A1
 (`rmac_a1`) are both signed off**, `SIGNOFF PASS rmac` and `SIGNOFF PASS
-rmac_a1`, with every script of the project's own passing on both
-(runs/release_2.rst). Only SIGNOFF PASS is signed off.
+rmac_a1`, with every script of the project's own passing on both, from one
+`make signoff CORES=12` in a fresh clone of 3505052 with an empty build
+folder and an empty `HOME` (runs/release_3.rst, 5 h 25 min, status 0).
+Only SIGNOFF PASS is signed off.
 
-How the release run was made: a fresh clone of 1a4686c with an empty build
-folder ran `make final CORES=12` (A0 from the RTL to GDS); its checkout then
-moved to 3505052, which changes only `eco/`, the Makefile's sign-off and A1
-rules, `signoff/pending`, README and records, none of them an input of A0's stages;
-and `make signoff CORES=12` kept every A0 stage by its inputs' content,
-signed A0 off, built A1 from A0's final database and signed it off. It was
-one clean build in two make calls at two commits, not a single `make
-signoff` from a clean checkout of 3505052. A0's final database is
-bit-identical to that of the previous release run, a single `make signoff`
-from a clean checkout of bcda3b5 (runs/release_1.rst), and A1's routed
-database to that of its trial (runs/a1_route_3.rst). Later commits change
-only records and documents.
+A0's final database is bit-identical to those of the two earlier release
+runs (runs/release_1.rst, a single `make signoff` from a clean checkout of
+bcda3b5; runs/release_2.rst, one clean build in two make calls at 1a4686c
+and 3505052), and A1's routed database to that of the second and of its
+trial (runs/a1_route_3.rst). Later commits change only records and
+documents.
 
 - **Revision A0 (`rmac`)**: every figure equals the previous release run's
   and the seventh pass's (runs/full_pass_7.rst).
@@ -61,43 +58,39 @@ routing's legalization (`flow/grt_post.tcl`) took back the hold that the
 legalizer had cost at the data macros' write inputs (-4.1 ps before, +15.0
 ps after it at global routing; +5.4 ps at sign-off).
 
-Every figure in the table comes from the release run (runs/release_2.rst,
-A0 stages from 1a4686c, `make signoff` at 3505052) unless the column "run"
-names another record in `runs/`.
+Every figure in the table comes from the release run (runs/release_3.rst,
+one `make signoff` from a clean checkout of 3505052) unless the column
+"run" names another record in `runs/`.
 
 | target | specification | A0 (`rmac`) | A1 (`rmac_a1`) | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed | release_2 |
-| core clock | 900 MHz at SS (constrained at 1110 ps) | setup slack +6.7 ps, hold +5.4 ps, worst of `func` and `shift` at SS, TT and FF (54,970 timed endpoints) | setup +6.7 ps, hold +5.4 ps | release_2 |
-| register clock | 100 MHz, asynchronous | crossings 7 of 7 | crossings 7 of 7 | release_2 |
-| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | 57.66 GB/s (A1's bench) | release_2 |
-| hit latency | at most 6 cycles | 5 cycles | 5 cycles | release_2 |
-| cells | about 50,000 (ceiling 100,000) | 66,850 cells in sign-off's size check (buffers and ties aside); 88,122 placed cells | 66,993 cells in the size check of A1's resynthesized netlist; the same 88,122 placed cells | release_2 |
-| die area | at most 85,700 um2 | 85,651 um2 (578.88 x 147.96 um) | the same outline | release_2 |
-| utilization | 46% | 45.6% of the core (cells 12,323 um2, macros 25,281 um2, core 82,530 um2) | 45.6% | release_2 |
-| SLVT share | at most 35% of cells | 4.8% | 4.8% | release_2 |
-| spare cells | 2% of cell area, every point within 20 um | 2.11%, worst point 19.45 um | 2.08%, worst point 19.47 um, with the 34 spares that the ECO took left out | release_2 |
-| metal-only change | at most 30 spare gates per change, no cell added, moved, resized or removed | - | reserve 22 gates and 1 flop, flag 10 gates and 1 flop; 0 cells added, removed, resized or moved; 71 nets rerouted; XOR of 23 non-routing layers against A0 empty | release_2 |
-| routing layers | signals on M1 to M7 | M2 to M7; 0 router markers; sign-off's routing check passes | M2 to M7; 0 router markers, 0 markers of the router's rule check at new shapes; sign-off's routing check passes | release_2 |
-| static IR drop | within 3% per rail | VDD 1.24%, VSS 1.14%, fed at the bump sites | pass (ir 2 of 2) | release_2 |
-| clocks | port registers within 55.5 ps of the mean; clock pin slew at TT at most 60 ps | port skew 45.8 ps at SS, 39.9 at TT, 37.8 at FF; clock pin slew 43.7 ps at TT | pass (clocks 16 of 16; the clock tree is A0's, unchanged) | release_2 |
-| electrical | Liberty and SDC limits, a buffer at every port | worst signal slew 302.8 ps at SS (320 allowed), every port buffered | pass (electrical 13 of 13) | release_2 |
-| DRC, LVS, antennas | sign-off | DRC passes (0 judged markers; 95,160 markers in 17 rules that stock blocks also break are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins); antenna not applicable (the kit has no antenna rules) | DRC passes (0 judged markers; 95,193 not judged, as for A0); LVS passes; antenna not applicable | release_2 |
-| power | reported | 141.9 mW on the workload at TT | 141.8 mW | release_2 |
-| testbench | all runs pass | 16 of 16 items pass | 16 of 16 on A1's bench, with the directed tests of both changes | release_2 |
-| gate-level simulation | the bench on both netlists | 24 of 24 (12 runs each on the synthesized and the final netlist, from three random starts and all ones) | 24 of 24 | release_2 |
-| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | pass (coverage 3 of 3) | release_2 |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is shown unobservable at the ports | pass (mutants 2 of 2) | release_2; mutants_2 |
-| scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,002 flops shift; no control output unknown | the same on A1's final netlist | release_2 |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, each read back | all made and read back by `make views` from an empty views folder, from the release run's final database | all made and read back by the same `make views`, from the release run's A1 database | views_5, 3505052 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed | release_3 |
+| core clock | 900 MHz at SS (constrained at 1110 ps) | setup slack +6.7 ps, hold +5.4 ps, worst of `func` and `shift` at SS, TT and FF (54,970 timed endpoints) | setup +6.7 ps, hold +5.4 ps | release_3 |
+| register clock | 100 MHz, asynchronous | crossings 7 of 7 | crossings 7 of 7 | release_3 |
+| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | 57.66 GB/s (A1's bench) | release_3 |
+| hit latency | at most 6 cycles | 5 cycles | 5 cycles | release_3 |
+| cells | about 50,000 (ceiling 100,000) | 66,850 cells in sign-off's size check (buffers and ties aside); 88,122 placed cells | 66,993 cells in the size check of A1's resynthesized netlist; the same 88,122 placed cells | release_3 |
+| die area | at most 85,700 um2 | 85,651 um2 (578.88 x 147.96 um) | the same outline | release_3 |
+| utilization | 46% | 45.6% of the core (cells 12,323 um2, macros 25,281 um2, core 82,530 um2) | 45.6% | release_3 |
+| SLVT share | at most 35% of cells | 4.8% | 4.8% | release_3 |
+| spare cells | 2% of cell area, every point within 20 um | 2.11%, worst point 19.45 um | 2.08%, worst point 19.47 um, with the 34 spares that the ECO took left out | release_3 |
+| metal-only change | at most 30 spare gates per change, no cell added, moved, resized or removed | - | reserve 22 gates and 1 flop, flag 10 gates and 1 flop; 0 cells added, removed, resized or moved; 71 nets rerouted; XOR of 23 non-routing layers against A0 empty | release_3 |
+| routing layers | signals on M1 to M7 | M2 to M7; 0 router markers; sign-off's routing check passes | M2 to M7; 0 router markers, 0 markers of the router's rule check at new shapes; sign-off's routing check passes | release_3 |
+| static IR drop | within 3% per rail | VDD 1.24%, VSS 1.14%, fed at the bump sites | pass (ir 2 of 2) | release_3 |
+| clocks | port registers within 55.5 ps of the mean; clock pin slew at TT at most 60 ps | port skew 45.8 ps at SS, 39.9 at TT, 37.8 at FF; clock pin slew 43.7 ps at TT | pass (clocks 16 of 16; the clock tree is A0's, unchanged) | release_3 |
+| electrical | Liberty and SDC limits, a buffer at every port | worst signal slew 302.8 ps at SS (320 allowed), every port buffered | pass (electrical 13 of 13) | release_3 |
+| DRC, LVS, antennas | sign-off | DRC passes (0 judged markers; 95,160 markers in 17 rules that stock blocks also break are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins); antenna not applicable (the kit has no antenna rules) | DRC passes (0 judged markers; 95,193 not judged, as for A0); LVS passes; antenna not applicable | release_3 |
+| power | reported | 141.9 mW on the workload at TT | 141.8 mW | release_3 |
+| testbench | all runs pass | 16 of 16 items pass | 16 of 16 on A1's bench, with the directed tests of both changes | release_3 |
+| gate-level simulation | the bench on both netlists | 24 of 24 (12 runs each on the synthesized and the final netlist, from three random starts and all ones) | 24 of 24 | release_3 |
+| coverage | 90% lines and branches | 99.7% lines, 99.3% branches | pass (coverage 3 of 3) | release_3 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor is shown unobservable at the ports | pass (mutants 2 of 2) | release_3; mutants_2 |
+| scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,002 flops shift; no control output unknown | the same on A1's final netlist | release_3 |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, each read back | all made and read back by `make views` from an empty views folder, from the release run's final database | all made and read back by the same `make views`, from the release run's A1 database | views_6, 3505052 |
 | protocol models | pass | `make model` passes | - | protocol models note |
 
 What is open or weak:
 
-- the release run was one clean build in two make calls at two commits
-  with equal A0 inputs (see above), not a single `make signoff` from a
-  clean checkout of the release commit; the previous release run at
-  bcda3b5 was a single call and gave the same A0 database;
 - the ECO stage's timing repair on the routed database is held off: A0
   meets every target without it, and its routing round in the database
   costs about a full detailed route; the stage judges the routed database
@@ -109,12 +102,11 @@ What is open or weak:
   and sign-off judges what is left;
 - the A0 views are built again on every `make views`, since their rules
   follow the dates that each make renews on A0's kept stages (16 minutes
-  for both revisions at `-j2 CORES=4`); A1's ECO stage follows its inputs'
+  for both revisions at `-j2 CORES=4`, runs/views_6.rst); A1's ECO stage follows its inputs'
   content;
 - CI (`.ci/run` with an empty `HOME`) passed from a clean clone of
-  3f6ed81, after the release run, in 20 min 43 s; two earlier tries beside
-  the release run were stopped by the memory guard during A0's detailed
-  routing.
+  3f6ed81 in 20 min 43 s; the later commits change only records and
+  documents, and it was not run again for them here.
 
 ## Layout of the repository
 
