@@ -377,7 +377,8 @@ Function runs
      - 64be581, again at 0fdd347, f8cc17c, bc7524e, 4ca874f and f5924e4;
        bb2cfd4 with coverage added, 8b980cb, and ad627d1 (the A1 and view
        targets in the Makefile); 3f6ed81, after the release run at
-       3505052 (20 min 43 s, with nothing beside it)
+       3505052 (20 min 43 s, with nothing beside it); c78886f, after the
+       single-call release run (22 min 19 s)
      - passed each time in about 25 minutes (bb2cfd4: 23 minutes at
        ``CORES=3``; 8b980cb: 25 minutes at ``CORES=4``; ad627d1: 32 minutes
        at ``CORES=4`` beside a sign-off run, every check passing and no

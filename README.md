@@ -105,8 +105,7 @@ What is open or weak:
   for both revisions at `-j2 CORES=4`, runs/views_6.rst); A1's ECO stage follows its inputs'
   content;
 - CI (`.ci/run` with an empty `HOME`) passed from a clean clone of
-  3f6ed81 in 20 min 43 s; the later commits change only records and
-  documents, and it was not run again for them here.
+  c78886f, after the single-call release run, in 22 min 19 s.
 
 ## Layout of the repository
 
