@@ -16,7 +16,7 @@ its severity, the fix now in the plan and the interface specification, and
 the test, model or run that covers it.
 
 * Bench runs are named by their test (``+test=`` name), each run with
-  ``+seed=1``. All eleven pass on the present RTL, and so do seeds 2 to 6,
+  ``+seed=1``. All twelve pass on the present RTL, and so do seeds 2 to 6,
   with the RTL's assertions on.
 * ``make model`` runs the two protocol models, and both pass.
 * Layout and timing items name the script or sign-off check that measures
@@ -355,6 +355,9 @@ Known gaps in verification
   netlist from three random starts and from all ones, and passed (run
   records release_3, release_2 and full_pass_7). The RTL runs start from the
   simulator's initial values, ``reg_reset`` after 30 cycles without reset.
+  A write held in the register side before both resets is reached through the
+  ports in ``reg_reset`` (the core held in reset while the write is taken), not
+  from a random start.
 * After each reset the bench checks that an access offered at once is served
   correctly, not that it is accepted in the first cycle in which the ready
   output is high.
@@ -362,11 +365,9 @@ Known gaps in verification
   returns every fill of that context with ``fd_err``.
 * The protocol models leave out what their note lists (data of one address
   only, no resets, no stray fill data, no register port, no livelock check).
-* A register-port reset reloads the held address, write flag and write data
-  on every ``reg_clk`` edge while it is asserted, without waiting for the
-  handshake. If both resets overlap so that the core repeats an access just
-  as ``reg_rst_n`` falls, the core can sample held data while it changes, and
-  a CONTROL write could then reach some counters and not others. This is a
-  reset-domain crossing, which the crossings check does not judge, and no
-  bench run places the two resets so. It was found by reading the RTL after
-  the crossing entries were written and is not fixed yet.
+* The bench's flush-wait check still bounds a range flush's wait by 1,032
+  cycles, and counts fill slots as the fill data accepted in the wait plus
+  the responses that answer fills. That count can fall short of the fill
+  slots granted in the wait, so the check can fail a wait that meets the
+  bound of the interface specification (Worst-case flush wait). It has
+  passed on every run so far.

@@ -372,10 +372,13 @@ and an install that is not made leave the state as it is.
 
 The install's compare cycle records the lookups waiting on E, and E takes
 waiters until then. Each of them is answered, one response slot each, in an
-order that is free. The response slots are granted only after that compare
-cycle, and other sources may take slots between the install and the first
-response and between responses. ``fd_ready`` stays low until the last of
-these responses has taken the data.
+order that is free. For fill data accepted at edge n, the install is granted
+at edge n + 2 at the earliest, and so is the one response slot of a
+non-allocating read's data. The response slots are granted only after the
+install's compare cycle, the first at edge g + 4 at the earliest for an
+install granted at edge g. Other sources may take slots between the install
+and the first response and between responses. ``fd_ready`` stays low until
+the last of these responses has taken the data.
 
 Flushes and sweeps
 ------------------
@@ -398,9 +401,13 @@ Flushes and sweeps
 * Only one range is active at a time. A range flush waits in the flush
   register while another range is active.
 * A full sweep pass over 256 sets runs whenever an epoch has been bumped since
-  the start of the last completed pass. A pass starts as soon as the bump
-  count is not zero and no pass is running. At its end the bump count becomes
-  the number of bumps taken since it started.
+  the start of the last completed pass. A pass starts at the edge after the
+  one that leaves the bump count not zero with no pass running, so a range
+  that becomes active at that edge finds no pass running and sweeps only its
+  own sets. The pass ends in the compare cycle of its last sweep slot. The
+  bump count then becomes the number of bumps whose compare cycle ended at or
+  after the pass's start edge, so a bump whose compare cycle ends at that edge
+  is counted and another pass follows.
 * One sweep sequencer with one set pointer serves both the active range and
   the pass, and each sweep slot counts for both. A range that becomes active
   with no pass running moves the pointer to its first set, so its sets are
@@ -438,16 +445,20 @@ the bounds given below.
   or fill response has followed the last sweep slot. The sweep's turn
   therefore falls on a write-through's empty or merge write slot only when the
   sweep starts there, and the sweep then takes the next slot that is not a
-  fill install or fill response. The sweep takes no other slot.
+  fill install or fill response. The sweep takes no other slot. A range that
+  becomes active at an edge, or a pass that starts at an edge, can be granted
+  its first sweep slot at the next edge.
 * A lookup or fill response slot is granted only while the response queue (6
   lines) has room for it and for every response slot in flight. A lookup or
   write-through read slot is granted only while the host queue (8 entries) has
   room for it and for every such slot not yet past its compare cycle, and a
   write-through read also needs the host write data register to be free. A
   lookup slot counts against both credits in the cycle in which ``lk_ready``
-  is high, whether or not a lookup is accepted in it.
-* Fill data whose tag names a free entry or a request that is not waiting on a
-  non-allocating read takes no slot.
+  is high, whether or not a lookup is accepted in it. An accepted lookup
+  counts against both until its compare cycle ends. After that only a hit
+  holds a response queue line, and only a miss that sends a fill request
+  holds a host queue entry.
+* Stray fill data (see Special cases) takes no slot.
 
 Worst-case flush wait
 ---------------------
@@ -470,11 +481,16 @@ sampled high at the next edge. The wait is at most 2,048 + 3 + 4 + 1 = 2,056
 edges, not counting cycles whose slot is a fill install or fill response.
 
 The worst-case flush wait is 2,056 ``core_clk`` cycles plus one cycle for
-each fill install or fill response slot granted during the wait. A range flush
-that waits for an active range waits for at most one sweep of 256 sets, which
-gives at most 1,024 + 3 + 4 + 1 = 1,032 cycles by the same count. The
-testbench counts fill slots as one for each fill data transfer accepted in the
-wait plus one for each response that answers a fill.
+each fill install or fill response slot granted during the wait.
+
+A range flush waits for one range at most. That range is active when the
+flush is accepted, or it was granted at the edge before and becomes active 2
+edges after the acceptance. A sweep slot granted at the edge at which it
+becomes active does not count for it, and its 256 sweep slots at one slot in
+four take 1,024 cycles from that edge, so its last sweep grant is at most
+2 + 1,024 = 1,026 edges after the acceptance. The same count then gives a
+range flush a wait of at most 1,026 + 3 + 4 + 1 = 1,034 cycles, with fill
+slots added in the same way.
 
 Order
 =====
@@ -621,15 +637,19 @@ neighbouring slots in that order.
 Special cases
 =============
 
-* Stray fill. Fill data whose ``fd_tag`` names a free entry, or a request ID
-  that is not waiting on a non-allocating read, is accepted and discarded.
-  ``STRAY_FILLS`` counts it.
+* Stray fill. Fill data with ``fd_tag[6]`` = 0 is stray when ``fd_tag[5:0]``
+  names a free entry or one at or above ``TRACKER_DEPTH``. With
+  ``fd_tag[6]`` = 1 it is stray when ``fd_tag[5:0]`` is not a request ID
+  waiting on a non-allocating read. Stray fill data is accepted and discarded,
+  and ``STRAY_FILLS`` counts it.
 * Fill error. Fill data with ``fd_err`` = 1 is not installed. Every lookup
   waiting on it gets ``rsp_err`` = 1, and ``FILL_ERRORS`` counts it.
-* Poisoned fill. Fill data for a poisoned entry, or for a line inside the
-  active range, answers its waiters with the returned data and ``rsp_err`` = 0,
-  and is not installed. ``POISONED_DISCARDED`` counts it unless ``fd_err`` is
-  1, in which case only ``FILL_ERRORS`` counts it.
+* Poisoned fill. Fill data for a tracker entry that is poisoned, or whose
+  line is inside the active range, answers its waiters with the returned data
+  and ``rsp_err`` = 0, and is not installed. ``POISONED_DISCARDED`` counts it
+  unless ``fd_err`` is 1, in which case only ``FILL_ERRORS`` counts it. A
+  non-allocating read's data is never counted by ``POISONED_DISCARDED``, even
+  for a line inside the active range.
 * Tracker full. A miss that finds no unpoisoned entry for its line and no free
   entry becomes a non-allocating read with ``fr_tag`` = {1, ``lk_id``}. Its
   data answers only that lookup and is never installed. A second lookup of the
@@ -749,7 +769,8 @@ Resets
 Each reset input passes a three-flop synchronizer in its own domain. The
 second stage clears the ready flops (on the register side, the request capture
 flop) and the third stage clears every other flop of the domain except the
-synchronizers and the core-side read data hold register.
+synchronizers, the register side's held access and the core-side read data
+hold register.
 
 Minimum length
 --------------
@@ -788,13 +809,28 @@ After ``core_rst_n`` rises, the ready outputs rise at the third or fourth
 ``core_clk`` edge, and a transfer offered in the first cycle in which they are
 high is accepted and served normally.
 
-A core reset during a register access clears the core side of the handshake.
-If ``reg_req`` is still high afterwards, the core performs the access again
-and the access completes normally. A write is performed again, which is
-harmless because ``CONTROL`` is the only writable register. For a read, the
-hold register is loaded only when the core first sees the request, so the read
-returns the value from before the reset if it had been loaded, and the value
-after the reset otherwise.
+A core reset also resets the core side of the register handshake. From then
+until it has seen the register side's request low, the core performs no access
+and holds its acknowledge low. The register side sees this through a
+synchronizer. It then withdraws a request that has no acknowledge yet, takes no
+new request, and takes requests again once the core has seen the request low.
+An access fares as follows, by its phase when the core reset starts:
+
+* Idle, or ``reg_ack`` high. A completed access is not performed again.
+  ``reg_ack`` falls as usual after ``reg_req``, and a write is cleared by the
+  reset like the rest of the core's state.
+* ``reg_req`` high and ``reg_ack`` low. The access completes normally. If the
+  register side sees an acknowledge from before the reset first, the access
+  completes on it. A write is then cleared by the reset, and a read returns
+  the value from before the reset. Otherwise the register side issues the
+  access again and the core performs it after the reset, a second time if it
+  had already performed it. A write then has taken effect when ``reg_ack``
+  rises, and a read returns the value after the reset.
+* ``reg_req`` raised during the core reset. The access waits and is performed
+  after the reset.
+
+So every access completes, and an access whose ``reg_req`` has fallen is never
+performed after a core reset.
 
 Register reset alone
 --------------------
@@ -803,8 +839,10 @@ Register reset alone
 abandoned from the master's point of view, and the master must restart it
 after the reset. The core side finishes any access whose request it has
 already seen, so a write may have been performed, and lowers its acknowledge
-once it sees the request low. The register side takes no new request until
-the acknowledge it sees from the core is low. A request raised in the first
+once it sees the request low. The held access changes only when a request is
+accepted, so the core never samples it while the reset is asserted. The
+register side takes no new request until the acknowledge it sees from the core
+is low. A request raised in the first
 ``reg_clk`` cycle after the reset, with no access abandoned, is taken at once.
 ``reg_ack`` and ``reg_rdata`` are 0 after the reset.
 
@@ -813,7 +851,8 @@ Both resets
 
 When both resets are asserted, each for at least its own minimum length and
 in any order, both domains start from their reset state, and the handshake
-starts idle. The first register access after both have ended completes
-normally, and the register side waits at most until the core's acknowledge,
-seen through its synchronizer, is low. At power-up both resets must be
-asserted with both clocks running.
+starts idle. No access from before the resets, and no access held at power-up,
+is performed after them. The first register access after both have ended
+completes normally. The register side takes it once it sees, each through its
+synchronizer, the core's acknowledge low and the core side out of reset. At
+power-up both resets must be asserted with both clocks running.

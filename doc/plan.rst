@@ -170,9 +170,11 @@ their compare cycle, which a pipeline that cannot stall must always have room
 for. A lookup or write-through read slot is therefore granted only while the
 host queue has room for it and for every such slot granted and not yet past
 its compare cycle. A slot granted at G enqueues at G+3, so 3 slots are in
-flight at each decision. With the head entry presented, a full rate of misses
-needs 1 + 3 + 1 = 5 entries, and we use 8 so that 3 cycles of host
-backpressure pass without taking a slot from lookups. Each descriptor holds
+flight at each decision. An entry reaches the head register one edge after
+its push and leaves it one edge later at the earliest, so a full rate of
+misses keeps two entries in the queue and needs 2 + 3 + 1 = 6 entries. We use
+8, which lets 2 cycles of host backpressure pass without taking a slot from
+lookups. Each descriptor holds
 59 bits (line address, context, class and tag). A write-through read slot
 also needs the single 512-bit host write data register to be free. Fill,
 merge write, flush and sweep slots are not held by the host queue credit.

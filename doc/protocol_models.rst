@@ -130,6 +130,14 @@ model is run in two smaller configurations, which leave out the following.
 * The model's sweep turn counts every slot, fill slots included, where the
   specification skips fill install and fill response slots, so the model is
   coarser there.
+* The pipeline model runs the range and the pass one after the other, the
+  range first when both wait, where the specification shares each sweep slot
+  between them. A pass starts there at its first sweep grant and counts only
+  the bumps taken after that grant, so a bump taken between the start of a
+  pass and its first sweep grant stays in the specification's bump count when
+  the pass ends but not in the model's.
+* The pipeline model counts a lookup grant against the credits only if a
+  lookup is accepted with it.
 
 Decisions the specification must state
 --------------------------------------
@@ -157,17 +165,18 @@ RTL.
   it (see the mixed-cycle case below). We keep the specification's rule that
   all three are read in the compare cycle.
 * One sweep sequencer serves two jobs: the active range's sets and a full
-  pass. A range job starts first when both wait, neither interrupts the
-  other, every swept set clears both stale-epoch and in-range lines, and the
-  range ends only after its own sets have been swept. A pass starts at its
-  first sweep grant, and at its end the bump count becomes the number of bumps
-  taken during that pass.
+  pass. Neither job interrupts the other, every swept set clears both
+  stale-epoch and in-range lines, and the range ends only after its own sets
+  have been swept. A pass starts at the edge after the bump count is left
+  nonzero with no pass running. At its end the bump count becomes the number
+  of bumps taken since that edge, including a bump whose compare cycle ends
+  at it.
 * A write-through inside the active range is not a hit and merges into no way,
   even if the line is valid in a set not yet swept. That line is cleared before
   the range ends.
-* A lookup grant counts against the host queue and response queue credits
-  only if a lookup is accepted with it. If an unused grant were counted, a
-  queue holding one entry would make ``lk_ready`` alternate every cycle.
+* A lookup slot counts against the host queue and response queue credits in
+  the cycle in which ``lk_ready`` is high, whether or not a lookup is accepted
+  in it.
 * A flush's eligibility (bump guard, active range) is checked at its grant.
   Only one flush is in flight, so nothing can make it ineligible before its
   compare cycle.

@@ -21,7 +21,7 @@
  
  Responses carry the lookup's ``lk_id`` and may return in any order. The engine
  keeps at most 64 lookups in flight, with distinct IDs, and reuses an ID only
-@@ -689,7 +692,8 @@
+@@ -709,7 +712,8 @@
       - RO
       - [5:0] free tracker entries, [8] sweep active, [9] range flush active,
         [10] flush waiting, [15:12] epoch bumps since the start of the last
@@ -31,7 +31,7 @@
     * - 0x10
       - ``LOOKUPS``
       - RO
-@@ -740,8 +744,7 @@
+@@ -760,8 +764,7 @@
       - Flushes taken, context and range
  
  With no transfer in flight, ``LOOKUPS`` equals the sum of ``HITS``, ``MERGES``,
@@ -41,10 +41,10 @@
  
  Resets
  ======
-@@ -817,3 +820,69 @@
- normally, and the register side waits at most until the core's acknowledge,
- seen through its synchronizer, is low. At power-up both resets must be
- asserted with both clocks running.
+@@ -856,3 +859,69 @@
+ completes normally. The register side takes it once it sees, each through its
+ synchronizer, the core's acknowledge low and the core side out of reset. At
+ power-up both resets must be asserted with both clocks running.
 +
 +Revision A1
 +===========

@@ -51,7 +51,10 @@ foreach row_cells $::spare_rows_of_cells {
     }
     dict set ::spare_masters $master_name $master
     set width [expr {$width + double([$master getWidth]) / $::spare_dbu}]
-    set ::spare_cluster_area [expr {$::spare_cluster_area + double([$master getWidth]) * [$master getHeight] / $::spare_dbu / $::spare_dbu}]
+    # The tie cell is the tie-off, not a spare, so it is left out of the spare area.
+    if {$role ne "tie"} {
+      set ::spare_cluster_area [expr {$::spare_cluster_area + double([$master getWidth]) * [$master getHeight] / $::spare_dbu / $::spare_dbu}]
+    }
   }
   set ::spare_cluster_width [expr {max($::spare_cluster_width, $width)}]
 }
@@ -325,8 +328,9 @@ for {set x [expr {$core_x0 + $grid / 2}]} {$x < $core_x1} {set x [expr {$x + $gr
 
 # FILL GAPS AND AREA
 # Clusters go to the worst covered point (or the nearest row to it) until every point is in
-# reach and the spare area reaches its share. The share is set above 2% because the tree,
-# repair and hold buffers add 8 to 24% to the cell area after placement. Over a pair of
+# reach and the area of spare gates and flops reaches its share. The share is set above 2%
+# because the tree, repair and hold buffers add 8 to 24% to the cell area after placement,
+# and revision A1 must keep 2% after its ECO has taken some spares. Over a pair of
 # abutted backs the best reach is about 19.1 um with 2 um row halos, so the limit keeps only
 # half a micron for legalization.
 set cell_area 0.0
@@ -337,7 +341,7 @@ foreach inst [$::spare_block getInsts] {
   }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $::spare_dbu / $::spare_dbu}]
 }
-set spare_share 0.024
+set spare_share 0.025
 set limit 19.5
 set added_clusters 0
 set last_point {}
@@ -374,6 +378,6 @@ lassign [spare_worst] worst worst_x worst_y
 set spare_area [expr {$::spare_count * $::spare_cluster_area}]
 puts [format "spares: %d clusters (%d at macro pin edges, %d on the grid, %d added), %.1f um2 each" \
   $::spare_count $channel_clusters $grid_clusters $added_clusters $::spare_cluster_area]
-puts [format "spares: %.1f um2, %.2f%% of %.1f um2 of cells" \
+puts [format "spares: %.1f um2 of gates and flops, %.2f%% of %.1f um2 of cells" \
   $spare_area [expr {100.0 * $spare_area / ($cell_area + $spare_area)}] [expr {$cell_area + $spare_area}]]
 puts [format "spares: worst estimated distance %.1f um at (%.1f, %.1f)" $worst $worst_x $worst_y]

@@ -772,19 +772,19 @@ module rmac_lookup (
   // EVENTS
   always_ff @(posedge clk) begin
     if (rst) begin
+      ev_lookup <= 1'b0;
       ev_hit <= 1'b0;
       ev_write_through <= 1'b0;
       ev_write_hit <= 1'b0;
       ev_flush <= 1'b0;
     end else begin
+      ev_lookup <= c_lookup;
       ev_hit <= c_lookup && hit_any;
       ev_write_through <= wt_load;
       ev_write_hit <= c_wt_read && hit_any;
       ev_flush <= c_flush;
     end
   end
-
-  assign ev_lookup = t_lookup;
 
   // ASSERTIONS
   a_one_way: assert property (@(posedge clk) disable iff (rst) !(c_lookup || c_wt_read) || (way_hit & (way_hit - 4'd1)) == 4'd0);

@@ -57,6 +57,8 @@ module rmac_regs #(
   logic [5:0]  word_held;         // reg_addr[7:2]
   logic [1:0]  write_data_held;
   logic        ack_seen;
+  logic        armed_seen;
+  logic        withdraw;
   logic        respond;
   logic        respond_enable;
   logic        respond_clock;
@@ -65,7 +67,7 @@ module rmac_regs #(
 
   logic        core_request;
   logic        core_ack;
-  logic        request_last;      // no reset
+  logic        core_armed;
   logic        perform;
   logic        control_write;
   logic        counter_reset;
@@ -92,21 +94,31 @@ module rmac_regs #(
 
   // Accept only while reg_req is still high, so the held access is one that the
   // master drove even if a reset made it drop the request a cycle after capture.
-  // A new request waits until the acknowledge of any abandoned one has dropped.
-  assign accept = reg_req & request_capture & ~request & ~reg_ack & ~ack_seen;
+  // A new request waits until the acknowledge of any abandoned one has dropped
+  // and the core side is out of reset.
+  assign accept = reg_req & request_capture & ~request & ~reg_ack & ~ack_seen & armed_seen;
 
   // Request level
+  // A core reset withdraws a request that has no acknowledge yet, and the core
+  // takes no request until it has seen it low, so the access is issued again
+  // only while reg_req is still high. Once the register side has seen the
+  // acknowledge the request stays until reg_req falls, so reg_ack never drops
+  // ahead of reg_req and the access is never performed twice.
+  assign withdraw = ~armed_seen & ~ack_seen & ~reg_ack;
+
   always_ff @(posedge reg_clk) begin
     if (reg_rst)
       request <= 1'b0;
     else if (accept)
       request <= 1'b1;
-    else if (reg_ack & ~request_capture)
+    else if ((reg_ack & ~request_capture) | withdraw)
       request <= 1'b0;
   end
 
   // Held access
-  assign hold_enable = accept | reg_rst;
+  // Loaded only at acceptance and never reset, so it stays stable while the
+  // core may sample it, whatever the resets do.
+  assign hold_enable = accept;
 
   rmac_clock_gate u_hold_gate (
     .clk       (reg_clk),
@@ -116,22 +128,22 @@ module rmac_regs #(
   );
 
   always_ff @(posedge hold_clock) begin
-    if (reg_rst) begin
-      write_held <= 1'b0;
-      word_held <= '0;
-      write_data_held <= '0;
-    end else begin
-      write_held <= reg_we;
-      word_held <= reg_addr[7:2];
-      write_data_held <= reg_wdata[1:0];
-    end
+    write_held <= reg_we;
+    word_held <= reg_addr[7:2];
+    write_data_held <= reg_wdata[1:0];
   end
 
-  // Acknowledge return
+  // Acknowledge and core readiness return
   rmac_sync u_ack_sync (
     .clk (reg_clk),
     .d   (core_ack),
     .q   (ack_seen)
+  );
+
+  rmac_sync u_armed_sync (
+    .clk (reg_clk),
+    .d   (core_armed),
+    .q   (armed_seen)
   );
 
   assign respond = request & ack_seen & ~reg_ack;
@@ -170,20 +182,24 @@ module rmac_regs #(
     .q   (core_request)
   );
 
+  // After a core reset a request that is still high may be one that the master
+  // has already completed or abandoned, so the core arms only once it has seen
+  // the request low, and performs only requests that rise after that.
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      core_armed <= 1'b0;
+    else if (~core_request)
+      core_armed <= 1'b1;
+  end
+
   always_ff @(posedge core_clk) begin
     if (core_rst)
       core_ack <= 1'b0;
     else
-      core_ack <= core_request;
+      core_ack <= core_request & core_armed;
   end
 
-  // Kept through a core reset, so a repeated access after that reset does not
-  // reload the read hold register while the register side may be sampling it.
-  always_ff @(posedge core_clk) begin
-    request_last <= core_request;
-  end
-
-  assign perform = core_request & ~core_ack;
+  assign perform = core_request & core_armed & ~core_ack;
   assign control_write = perform & write_held & (word_held == WORD_CONTROL);
 
   // Control register
@@ -273,7 +289,9 @@ module rmac_regs #(
   end
 
   // Read hold
-  assign read_load = core_request & ~request_last;
+  // No reset, so a core reset after the acknowledge leaves the read data that
+  // the register side may still be sampling.
+  assign read_load = perform;
 
   rmac_clock_gate u_read_gate (
     .clk       (core_clk),

@@ -36,7 +36,13 @@ def report(passed, text):
 
 
 # SPARE CELLS
-all_spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+# A cluster's tie cell is its tie-off, not a spare gate or flop, so it is left
+# out of the count, the coverage and the area.
+def is_spare(inst):
+    return inst.getName().startswith("spare_") and not inst.getMaster().getName().startswith("TIE")
+
+
+all_spares = [inst for inst in block.getInsts() if is_spare(inst)]
 spares = [inst for inst in all_spares if inst.getName() not in used]
 if len(sys.argv) == 4:
     unknown = sorted(used - {inst.getName() for inst in all_spares})
@@ -48,7 +54,7 @@ for inst in spares:
     clusters.setdefault(inst.getName().split("_")[1], []).append(inst)
 centres = numpy.array([[(inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 / dbu,
                         (inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / dbu] for inst in spares])
-report(len(spares) > 0, f"spare cells: {len(spares)} in {len(clusters)} clusters")
+report(len(spares) > 0, f"spare gates and flops: {len(spares)} in {len(clusters)} clusters")
 if not spares:
     sys.stdout.flush()
     os._exit(1)
@@ -83,10 +89,11 @@ for inst in block.getInsts():
         continue
     area = master.getWidth() * master.getHeight() / dbu / dbu
     cell_area += area
-    if inst.getName().startswith("spare_") and inst.getName() not in used:
+    if is_spare(inst) and inst.getName() not in used:
         spare_area += area
 share = 100.0 * spare_area / cell_area
-report(share >= 2.0, f"spare area {spare_area:.1f} um2 is {share:.2f}% of {cell_area:.0f} um2 of cells (2% wanted)")
+report(share >= 2.0, f"spare gates and flops {spare_area:.1f} um2 are {share:.2f}% of {cell_area:.0f} um2 of cells "
+       f"(2% wanted)")
 
 # TIES, CLOCK AND SCAN
 # Gate inputs and flop data come from tie cells, flops from the core_clk tree and the chain.

@@ -52,6 +52,12 @@ to = ["u_regs.u_ack_sync.stage1"]
 reason = "core acknowledge level enters a two-flop synchronizer on reg_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_armed"]
+to = ["u_regs.u_armed_sync.stage1"]
+reason = "core readiness level, low from a core reset until the core has seen the request low, enters a two-flop synchronizer on reg_clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.write_held", "u_regs.word_held", "u_regs.write_data_held"]
 to = ["u_regs.count_enable", "u_regs.counter[*].count", "u_regs.counter[*].u_gate.u_icg.ENA", "u_regs.read_hold"]

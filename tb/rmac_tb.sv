@@ -1065,6 +1065,22 @@ module rmac_tb;
     board.depth = depth;
   endtask
 
+  task automatic check_outcome_sum(input string where);
+    bit [31:0] lookups;
+    bit [31:0] hits;
+    bit [31:0] merges;
+    bit [31:0] allocations;
+    bit [31:0] nonalloc;
+    reg_read(REG_LOOKUPS, lookups);
+    reg_read(REG_HITS, hits);
+    reg_read(REG_MERGES, merges);
+    reg_read(REG_ALLOCATIONS, allocations);
+    reg_read(REG_NONALLOC_READS, nonalloc);
+    if (hits + merges + allocations + nonalloc != lookups)
+      fail($sformatf("%s: HITS %0d + MERGES %0d + ALLOCATIONS %0d + NONALLOC_READS %0d differ from LOOKUPS %0d",
+                     where, hits, merges, allocations, nonalloc, lookups));
+  endtask
+
   task automatic start_reset();
     probe_in_reset = 0;
     core_rst_n = 0;
@@ -1787,6 +1803,26 @@ module rmac_tb;
     wait_quiet("counting on");
     check_counters("after clear");
 
+    // CONTROL written in a hit stream
+    // The write lands while lookups are between acceptance and outcome, so a split count shows in the sum.
+    warm_hot(16);
+    for (int trial = 0; trial < 10; trial++) begin
+      bit [31:0] control;
+      int        offset;
+      control = trial % 2 == 0 ? 32'h3 : 32'h0;
+      offset = 20 + 4 * trial + random(4);
+      reg_write(REG_CONTROL, 32'h3);
+      for (int i = 0; i < 200; i++)
+        lookup(hot_key(i % 16));
+      cycles(offset);
+      reg_write(REG_CONTROL, control);
+      wait_quiet("CONTROL written in a hit stream");
+      check_outcome_sum($sformatf("CONTROL written with %0d, %0d cycles into a hit stream", control, offset));
+      reg_write(REG_CONTROL, 32'h1);
+    end
+    reg_write(REG_CONTROL, 32'h3);
+    board.clear_counts();
+
     // core reset in every cycle of a register read
     started = cycle;
     reg_read(REG_ID, value);
@@ -1818,6 +1854,7 @@ module rmac_tb;
 
   task automatic test_core_reset();
     bit [31:0] value;
+    int        repeats;
     start_reset();
     warm_hot(32);
     mixed_profile();
@@ -1861,6 +1898,165 @@ module rmac_tb;
       lookup(stale_fills[i].key);
     wait_quiet("after strays");
     check_counters("core reset");
+
+    // CORE RESET AFTER A COMPLETED WRITE
+    // reg_req is low before and after the reset, so the write of 0 is not performed again.
+    for (int offset = 1; offset <= 16; offset++) begin
+      fork
+        reg_write(REG_CONTROL, 32'h0);
+        begin
+          @(negedge reg_req);
+          repeat (offset - 1)
+            @(posedge core_clk);
+          core_reset_pulse(4);
+        end
+      join
+      wait_link_up();
+      expect_register(REG_CONTROL, 32'h1, $sformatf("CONTROL after a core reset %0d cycles after a write of 0", offset));
+    end
+
+    // CORE RESET BEFORE THE ACKNOWLEDGE
+    // The write completes either on an acknowledge from before the reset, which the reset then clears,
+    // or by being performed after the reset, so only its completion and the next access are judged.
+    repeats = 0;
+    for (int offset = 0; offset < 80; offset++) begin
+      bit [31:0] unused;
+      bit        done;
+      bit        requested;
+      fork
+        reg_access(1, REG_CONTROL, 32'h0, unused, done);
+        begin
+          @(posedge reg_req);
+          cycles(offset);
+          @(posedge core_clk);
+          requested = reg_req && !reg_ack;
+          core_reset_pulse(4);
+        end
+      join
+      if (!requested)
+        break;
+      if (!done)
+        fail($sformatf("write of CONTROL across a core reset %0d cycles in did not complete", offset));
+      wait_link_up();
+      reg_read(REG_CONTROL, value);
+      if (value != 32'h0 && value != 32'h1)
+        fail($sformatf("CONTROL after a write of 0 across a core reset %0d cycles in reads 0x%08h", offset, value));
+      repeats++;
+    end
+    if (repeats < 8)
+      fail($sformatf("only %0d core resets started before the acknowledge of a write", repeats));
+    wait_link_up();
+
+    // WRITE RAISED IN A CORE RESET
+    // reg_req rises while core_rst_n is low, so the write waits and is performed after the reset.
+    for (int step = 0; step < 8; step++) begin
+      bit [31:0] unused;
+      bit        done;
+      fork
+        begin
+          @(posedge reg_clk);
+          reg_access(1, REG_CONTROL, 32'h0, unused, done);
+        end
+        begin
+          @(posedge reg_clk);
+          #(5.0 - 0.2 - step * 0.4);
+          core_rst_n = 0;
+          repeat (4)
+            @(posedge core_clk);
+          #(0.1 + random(800) * 0.001);
+          core_rst_n = 1;
+        end
+      join
+      if (!done)
+        fail($sformatf("write of CONTROL raised %0.1f ns into a core reset did not complete", 0.2 + step * 0.4));
+      wait_link_up();
+      expect_register(REG_CONTROL, 32'h0, $sformatf("CONTROL after a write of 0 raised %0.1f ns into a core reset", 0.2 + step * 0.4));
+    end
+    reg_write(REG_CONTROL, 32'h1);
+    for (int i = 0; i < 16; i++)
+      lookup(fresh_key());
+    wait_quiet("core reset end");
+    check_counters("core reset end");
+  endtask
+
+  // Raises a write of CONTROL and returns with reg_req still high.
+  task automatic start_control_write(bit [31:0] value);
+    do
+      @(negedge reg_clk);
+    while (!reg_up || reg_ack);
+    reg_we = 1;
+    reg_addr = REG_CONTROL;
+    reg_wdata = value;
+    reg_req = 1;
+  endtask
+
+  // Both resets fall during a write of 0 to CONTROL, core_rst_n early core cycles ahead of reg_rst_n,
+  // and the master drops reg_req as reg_rst_n falls. Each stays low across exactly 4 edges of its clock.
+  task automatic resets_in_write(int edges, int early);
+    start_control_write(32'h0);
+    repeat (edges)
+      @(posedge reg_clk);
+    #(0.2 + random(4000) * 0.001);
+    @(posedge core_clk);
+    #(0.1 + random(800) * 0.001);
+    fork
+      begin
+        core_rst_n = 0;
+        repeat (4)
+          @(posedge core_clk);
+        #(0.1 + random(800) * 0.001);
+        core_rst_n = 1;
+      end
+      begin
+        #(early * 2 * half_ps * 0.001);
+        reg_rst_n = 0;
+        reg_req = 0;
+        repeat (4)
+          @(posedge reg_clk);
+        #(0.5 + random(9000) * 0.001);
+        reg_rst_n = 1;
+      end
+    join
+    wait_link_up();
+    wait_reg_up();
+    expect_register(REG_CONTROL, 32'h1, $sformatf("CONTROL after both resets %0d reg_clk edges into a write of 0, core reset %0d cycles early",
+                                                  edges, early));
+    expect_register(REG_ID, ID_VALUE, "ID after both resets in a write");
+  endtask
+
+  // A write is taken while the core is held in reset. reg_rst_n then falls with reg_req, and core_rst_n
+  // rises after 4 more core edges, so both resets overlap with the request still held.
+  task automatic held_write_resets(bit [31:0] value);
+    @(posedge core_clk);
+    #(0.1 + random(800) * 0.001);
+    core_rst_n = 0;
+    start_control_write(value);
+    repeat (3 + random(4))
+      @(posedge reg_clk);
+    #(0.5 + random(9000) * 0.001);
+    fork
+      begin
+        repeat (4)
+          @(posedge core_clk);
+        #(0.1 + random(800) * 0.001);
+        core_rst_n = 1;
+      end
+      begin
+        reg_rst_n = 0;
+        reg_req = 0;
+        repeat (4)
+          @(posedge reg_clk);
+        #(0.5 + random(9000) * 0.001);
+        reg_rst_n = 1;
+      end
+    join
+    wait_link_up();
+    wait_reg_up();
+    expect_register(REG_CONTROL, 32'h1, $sformatf("CONTROL after both resets with a write of %0d held", value));
+    for (int i = 0; i < 200; i++)
+      lookup(fresh_key());
+    wait_quiet("lookups after both resets");
+    expect_register(REG_LOOKUPS, 32'd200, $sformatf("LOOKUPS of 200 lookups after both resets with a write of %0d held", value));
   endtask
 
   task automatic test_reg_reset();
@@ -1920,6 +2116,20 @@ module rmac_tb;
     end
     wait_quiet("register reset");
     check_counters("register reset");
+
+    // BOTH RESETS WITH A HELD WRITE
+    probe_in_reset = 0;
+    held_write_resets(32'h0);
+    held_write_resets(32'h3);
+
+    // BOTH RESETS IN A WRITE
+    for (int edges = 2; edges <= 7; edges++)
+      for (int early = 0; early <= 3; early++)
+        resets_in_write(edges, early);
+    for (int i = 0; i < 16; i++)
+      lookup(fresh_key());
+    wait_quiet("register reset end");
+    check_counters("register reset end");
   endtask
 
   task automatic test_random();

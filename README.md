@@ -18,6 +18,18 @@ are bit-identical, it is the same picture byte for byte.
 
 ## Status
 
+**Main is ahead of release 1.0 in its RTL and spare cells, and that design
+has not yet been laid out and signed off.** Two register-port faults are
+mended in the RTL: a register access that the master had completed or
+abandoned was performed again after a core reset, or after both resets, and
+`LOOKUPS` was counted two stages ahead of its outcomes, so a counter clear
+or a `count_enable` change during lookups broke its sum. The spare check
+now counts only spare gates and flops, not the clusters' tie cells, and
+A0's floorplan places 291 spare clusters. Every figure below is release
+1.0's, from the RTL of 3505052. Counted without tie cells, release 1.0 has
+2.01% of cell area in spare gates and flops in A0 and 1.99% in A1, so its
+A1 misses the 2% spare share.
+
 **Release 1.0 is commit 3505052: revision A0 (`rmac`) and revision A1
 (`rmac_a1`) are both signed off**, `SIGNOFF PASS rmac` and `SIGNOFF PASS
 rmac_a1`, with every script of the project's own passing on both, from one
@@ -29,8 +41,7 @@ A0's final database is bit-identical to those of the two earlier release
 runs (runs/release_1.rst, a single `make signoff` from a clean checkout of
 bcda3b5; runs/release_2.rst, one clean build in two make calls at 1a4686c
 and 3505052), and A1's routed database to that of the second and of its
-trial (runs/a1_route_3.rst). Later commits change only records and
-documents.
+trial (runs/a1_route_3.rst).
 
 - **Revision A0 (`rmac`)**: every figure equals the previous release run's
   and the seventh pass's (runs/full_pass_7.rst).
