@@ -670,3 +670,63 @@ proc clock_sibling_moves {dry min_slew} {
   utl::info FLW 1003 "Clock siblings: $moved sinks [expr {$dry ? {to move} : {moved}}] to a nearer leaf, $kept far sinks kept"
   return [dict values $changed]
 }
+
+# GATED LEAF BUFFERS
+# The tree builder places the leaf buffers of a small gated tree on its own
+# grid, and a leaf may end up beside its dummy load far from the registers
+# that it clocks: in the run of record release_4 a merge line
+# leaf drove its six registers from 42 to 53 um away, 69.0 ps at TT (60
+# allowed), and neither a sibling leaf nor a far sink buffer may take them.
+# Such a leaf buffer, with the dummy loads on its net, moves to the centre of
+# its registers' box; legalization follows. Returns the nets that changed.
+set ::clock_gated_far 40.0
+set ::clock_gated_gain 15.0
+
+proc clock_gated_leaf_moves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  dict for {name leaf} [clock_sibling_leaves] {
+    set net [dict get $leaf net]
+    if {[clock_ungated_core_clock $net]} {
+      continue
+    }
+    lassign [dict get $leaf xy] lx ly
+    set x0 1e9
+    set y0 1e9
+    set x1 -1e9
+    set y1 -1e9
+    set own 0.0
+    foreach sink [dict get $leaf sinks] {
+      lassign [clock_point [lindex $sink 0]] x y
+      set x0 [expr {min($x0, $x)}]
+      set y0 [expr {min($y0, $y)}]
+      set x1 [expr {max($x1, $x)}]
+      set y1 [expr {max($y1, $y)}]
+      set own [expr {max($own, abs($x - $lx) + abs($y - $ly))}]
+    }
+    set cx [expr {($x0 + $x1) / 2}]
+    set cy [expr {($y0 + $y1) / 2}]
+    set moved [expr {($x1 - $x0 + $y1 - $y0) / 2}]
+    if {$own <= $::clock_gated_far || $moved > $own - $::clock_gated_gain} {
+      continue
+    }
+    set driver [[clock_output_iterm $net] getInst]
+    set loads [list $driver]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [string match clkload* [$inst getName]]} {
+        lappend loads $inst
+      }
+    }
+    foreach inst $loads {
+      $inst setLocation [expr {int($cx * $dbu)}] [expr {int($cy * $dbu)}]
+      $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 1012 [format "Clock sinks: gated leaf %s moves from (%.1f, %.1f) to (%.1f, %.1f) with %d dummy loads: farthest register %.1f um before, %.1f um after" \
+      [$driver getName] $lx $ly $cx $cy [expr {[llength $loads] - 1}] $own $moved]
+    lappend nets $net [[$driver findITerm A] getNet]
+  }
+  utl::info FLW 1013 "Clock sinks: [expr {[llength $nets] / 2}] gated leaf buffers moved to their registers"
+  return $nets
+}

@@ -143,6 +143,8 @@ clock_far_buffers
 # sibling leaf. In the sixth pass the move of 96 such sinks left setup and
 # hold unchanged with placement parasitics.
 clock_sibling_moves 0 0
+# Gated leaf buffers that sit far from all their registers move to them.
+clock_gated_leaf_moves
 global_connect
 detailed_placement
 source $::env(RMAC_SDC)

@@ -50,6 +50,11 @@ are not kept.
        (152 cells); the real final database passes at 2.08% once fill and decap cells are left out of the area
      - ``FAIL spare area 241.3 um2 is 1.94% of 12447 um2 of cells (2% wanted)``, ``FAIL coverage: ... 1300 of 82800 points
        beyond 20 um``, exit status 1
+   * - ``scripts/check_spares.py``
+     - final database of the run of release_4 (commit 98c873a) with the spare gates of clusters 291 down to 239 removed
+       (318 cells) and their tie cells and flops kept: 1.97% of cell area in spare gates and flops, 2.07% if the tie
+       cells were counted; the real final database passes at 2.21%
+     - ``FAIL spare gates and flops 241.4 um2 are 1.97% of 12263 um2 of cells (2% wanted)``, exit status 1
    * - ``scripts/scan_shift.py``
      - placed netlist (commit ba58c4e) with the SI pin of stage 398 of chain 5 tied to its own D net
      - ``FAIL scan flops on no chain: 398 (...)``, ``FAIL chain 5: reaches NOR2x1_ASAP7_75t_R _128183_/Y``

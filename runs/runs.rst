@@ -350,6 +350,32 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - -
      - views_6.rst
+   * - eighth full pass, A0
+     - 98c873a (register port mend, LOOKUPS event, spare share without tie
+       cells), empty build folder, ``make final`` and ``make signoff`` at
+       ``CORES=12``
+     - SIGNOFF FAIL rmac: 27 passed, clocks failed (clock pin slew at TT
+       69.0 ps on 6 pins, 60 allowed); own scripts pass (spares 2.21%)
+     - +12.7 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,953 (sign-off); 12,293 with taps and spares (own script)
+     - full_pass_8.rst
+   * - eighth full pass, A1
+     - 98c873a, the same run
+     - A1 from A0's new database, rule-check rounds 11, 5, 5, 5, 5, 5 (5
+       markers left at one spot); SIGNOFF FAIL rmac_a1: 28 passed, clocks
+       failed on A0's 6 pins; own scripts pass (XOR empty, 24 and 10 spare
+       gates, spares 2.18%)
+     - +12.7 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 5 markers of the ECO's rule check; sign-off routing, drc and lvs pass
+     - A0's (no cell added, removed, resized or moved)
+     - full_pass_8.rst
 
 Function runs
 -------------
@@ -378,7 +404,9 @@ Function runs
        bb2cfd4 with coverage added, 8b980cb, and ad627d1 (the A1 and view
        targets in the Makefile); 3f6ed81, after the release run at
        3505052 (20 min 43 s, with nothing beside it); c78886f, after the
-       single-call release run (22 min 19 s)
+       single-call release run (22 min 19 s); 98c873a, with the register
+       port mend (16 min 29 s at ``CORES=3``, beside the eighth pass's
+       detailed routing)
      - passed each time in about 25 minutes (bb2cfd4: 23 minutes at
        ``CORES=3``; 8b980cb: 25 minutes at ``CORES=4``; ad627d1: 32 minutes
        at ``CORES=4`` beside a sign-off run, every check passing and no

@@ -19,16 +19,27 @@ are bit-identical, it is the same picture byte for byte.
 ## Status
 
 **Main is ahead of release 1.0 in its RTL and spare cells, and that design
-has not yet been laid out and signed off.** Two register-port faults are
-mended in the RTL: a register access that the master had completed or
-abandoned was performed again after a core reset, or after both resets, and
-`LOOKUPS` was counted two stages ahead of its outcomes, so a counter clear
-or a `count_enable` change during lookups broke its sum. The spare check
-now counts only spare gates and flops, not the clusters' tie cells, and
-A0's floorplan places 291 spare clusters. Every figure below is release
-1.0's, from the RTL of 3505052. Counted without tie cells, release 1.0 has
-2.01% of cell area in spare gates and flops in A0 and 1.99% in A1, so its
-A1 misses the 2% spare share.
+is not signed off.** Two register-port faults are mended in the RTL: a
+register access that the master had completed or abandoned was performed
+again after a core reset, or after both resets, and `LOOKUPS` was counted
+two stages ahead of its outcomes, so a counter clear or a `count_enable`
+change during lookups broke its sum. The spare check now counts only spare
+gates and flops, not the clusters' tie cells, and A0's floorplan places 291
+spare clusters. Counted that way, release 1.0 has 2.01% of cell area in
+spare gates and flops in A0 and 1.99% in A1, so its A1 misses the 2% spare
+share.
+
+The eighth full pass laid out the mended design at 98c873a from an empty
+build folder (runs/full_pass_8.rst). **`SIGNOFF FAIL rmac` and `SIGNOFF
+FAIL rmac_a1`**, on one check each: clock pin slew at TT is 69.0 ps on six
+merge line registers of slice 2 (60 allowed), whose gated leaf buffer the
+tree builder left 42 to 53 um from them. Every other check and every
+project script passes on both, with setup +12.7 ps, hold +8.8 ps, spare
+gates and flops at 2.21% in A0 and 2.18% in A1 after its ECO (24 and 10
+spare gates), and an empty layer XOR. Both misses stand in
+`signoff/pending`. The tree step now moves such a gated leaf buffer to its
+registers (`flow/cts_sinks.tcl`); that change has not yet been laid out to
+sign-off. The table below is release 1.0's, from the RTL of 3505052.
 
 **Release 1.0 is commit 3505052: revision A0 (`rmac`) and revision A1
 (`rmac_a1`) are both signed off**, `SIGNOFF PASS rmac` and `SIGNOFF PASS
@@ -115,8 +126,16 @@ What is open or weak:
   follow the dates that each make renews on A0's kept stages (16 minutes
   for both revisions at `-j2 CORES=4`, runs/views_6.rst); A1's ECO stage follows its inputs'
   content;
+- main (98c873a and after) is not signed off: the eighth full pass misses
+  clock pin slew at TT on six pins in A0 and A1 (`signoff/pending`), and
+  the gated leaf move that answers it has run only to the tree stage;
+- in the eighth pass A1's ECO stage left five markers of the router's rule
+  check at one M2 spot beside a new wire after six rounds; sign-off's
+  routing and DRC checks pass on it;
+- the hand-off views (`make views`) have not been made from the eighth
+  pass's databases; those of the table are release 1.0's;
 - CI (`.ci/run` with an empty `HOME`) passed from a clean clone of
-  c78886f, after the single-call release run, in 22 min 19 s.
+  98c873a, with the register port mend, in 16 min 29 s.
 
 ## Layout of the repository
 
