@@ -371,3 +371,8 @@ Known gaps in verification
   slots granted in the wait, so the check can fail a wait that meets the
   bound of the interface specification (Worst-case flush wait). It has
   passed on every run so far.
+* The derivation of the 2,056-cycle context flush bound (interface
+  specification, Worst-case flush wait) leaves out the one or two edges
+  between the end of one pass and the start of the next. The sweep slots
+  that the running pass takes before the fifteenth bump should cover them,
+  but that is not derived in full.

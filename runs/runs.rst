@@ -376,6 +376,19 @@ of standard cells. A dash marks a figure the run did not reach.
      - 5 markers of the ECO's rule check; sign-off routing, drc and lvs pass
      - A0's (no cell added, removed, resized or moved)
      - full_pass_8.rst
+   * - ninth full pass, A0
+     - ee3ac8d (gated leaf buffers moved to their registers), from the
+       eighth pass's placement
+     - SIGNOFF FAIL rmac: 26 passed, electrical failed (signal slew at FF
+       327.7 ps on 18 pins, 320 allowed) and clocks only on the stale
+       pending row; clock pin slew at TT 44.5 ps; A1 not run
+     - +1.5 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,951 (sign-off)
+     - full_pass_9.rst
 
 Function runs
 -------------

@@ -37,9 +37,16 @@ tree builder left 42 to 53 um from them. Every other check and every
 project script passes on both, with setup +12.7 ps, hold +8.8 ps, spare
 gates and flops at 2.21% in A0 and 2.18% in A1 after its ECO (24 and 10
 spare gates), and an empty layer XOR. Both misses stand in
-`signoff/pending`. The tree step now moves such a gated leaf buffer to its
-registers (`flow/cts_sinks.tcl`); that change has not yet been laid out to
-sign-off. The table below is release 1.0's, from the RTL of 3505052.
+`signoff/pending` at that pass.
+
+The ninth full pass (runs/full_pass_9.rst, at ee3ac8d) moves such gated
+leaf buffers to their registers in the tree step (`flow/cts_sinks.tcl`),
+which closes the clock class for A0 (44.5 ps at TT), but **`SIGNOFF FAIL
+rmac`** on a new miss: signal slew at FF is 327.7 ps on 18 loads of one
+113-load net (320 allowed). Setup is +1.5 ps and hold +4.3 ps, and every
+other check passes. A1, the project's scripts and the views have not been
+run on that database. `signoff/pending` holds this miss. The table below is
+release 1.0's, from the RTL of 3505052.
 
 **Release 1.0 is commit 3505052: revision A0 (`rmac`) and revision A1
 (`rmac_a1`) are both signed off**, `SIGNOFF PASS rmac` and `SIGNOFF PASS
@@ -126,9 +133,9 @@ What is open or weak:
   follow the dates that each make renews on A0's kept stages (16 minutes
   for both revisions at `-j2 CORES=4`, runs/views_6.rst); A1's ECO stage follows its inputs'
   content;
-- main (98c873a and after) is not signed off: the eighth full pass misses
-  clock pin slew at TT on six pins in A0 and A1 (`signoff/pending`), and
-  the gated leaf move that answers it has run only to the tree stage;
+- main (98c873a and after) is not signed off: the ninth full pass misses
+  signal slew at FF on 18 pins of one net in A0 (`signoff/pending`), and
+  A1 has not been built on it;
 - in the eighth pass A1's ECO stage left five markers of the router's rule
   check at one M2 spot beside a new wire after six rounds; sign-off's
   routing and DRC checks pass on it;
