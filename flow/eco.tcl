@@ -23,11 +23,16 @@ set eco_hold_margin 12
 set eco_spef $::env(RESULTS_DIR)/5_4_eco.spef
 source [file join [file dirname [file normalize [info script]]] cts_sinks.tcl]
 
+# The parasitics are read for each corner: read once without a corner, they
+# left the fast corner without them, and the ninth full pass's judgement
+# counted no slew miss where sign-off found 18 at FF.
 proc eco_extract {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::eco_spef
-  read_spef $::eco_spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::eco_spef
+  }
 }
 
 proc eco_slack {corner kind} {

@@ -35,3 +35,7 @@ if {[info commands flow_repair_timing_helper] eq ""} {
 # once more and legalizes only what it adds. The hook is named here rather
 # than in the flow's configuration, which is an input of synthesis.
 set ::env(POST_GLOBAL_ROUTE_TCL) [file join [file dirname [file normalize [info script]]] grt_post.tcl]
+
+# HIGH-FANOUT NETS
+# Split before global routing (flow/grt_fanout.tcl).
+source [file join [file dirname [file normalize [info script]]] grt_fanout.tcl]
