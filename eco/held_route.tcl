@@ -41,9 +41,14 @@ global_route -allow_congestion -verbose
 
 # DETAILED ROUTING
 detailed_route -output_drc $::env(ECO_HELD_DRC) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# Markers left here are between a routed net and a held one, which the
+# router cannot move. The wires are written all the same: the round's rule
+# check finds such a marker at a new shape in the ECO's database, and the
+# next round routes the net afresh beside the held net, made regular with
+# its wires, which the router may then move.
 set markers [drt::detailed_route_num_drvs]
 if {$markers > 0} {
-  utl::error FLW 1024 "Held nets: $markers routing violations are left."
+  utl::warn FLW 1024 "Held nets: $markers routing violations are left, for the round's rule check."
 }
 if {![design_is_routed]} {
   utl::error FLW 1025 "Held nets: nets are left unrouted."

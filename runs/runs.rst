@@ -389,6 +389,19 @@ of standard cells. A dash marks a figure the run did not reach.
      - 0 router markers; sign-off drc and lvs pass
      - 11,951 (sign-off)
      - full_pass_9.rst
+   * - tenth full pass, A0
+     - 6582291 (nets of more than 100 loads split before global routing;
+       the ECO judgement reads its parasitics at each corner), from the
+       ninth pass's clock tree
+     - SIGNOFF PASS rmac: 28 passed; worst signal slew 292.8 ps at SS
+       (320 allowed); clock pin slew at TT 52.1 ps
+     - +6.5 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,955 (sign-off)
+     - full_pass_10.rst
 
 Function runs
 -------------
