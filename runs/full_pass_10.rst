@@ -188,5 +188,50 @@ wires.
    [INFO FLW-1045] ECO route: held nets, round 2: 0 markers at new shapes of 0 nets, 0 other nets at them.
    [INFO FLW-1047] ECO route: 76 nets with new wires, 1 of them among the 5 held nets routed again.
 
-A1's sign-off on this database had not run when this record was first
-written.
+The ECO stage and A1's final stage ran from 02:45 to 03:11 (final report
+7 min 26 s). A1's final database has the SHA-1
+``436163544f63e0d8ddad76770e63e1e1f64e34ca``. ``make signoff_a1`` followed
+(03:11 to 03:42), beside the views and a CI run:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 287 s
+   PASS  equiv        6 of 6 items passed, 676 s
+   PASS  drc          3 of 3 items passed, 1147 s
+   PASS  clocks       16 of 16 items passed, 1355 s
+   PASS  routing      5 of 5 items passed, 1403 s
+   figures: bench_hit_gbps=57.66 bench_hit_latency_cycles=5 synth_cells=75421 die_area_um2=85651 core_area_um2=82530 cell_area_um2=11955 wire_length_um=7.8975e+05 power_mw=142.09 period_ns=1.11 setup_slack_ns=0.006523 hold_slack_ns=0.004253 timed_endpoints=55036 exceptions=8 excepted_endpoints=1864 max_delays_ns=1.111
+   SIGNOFF PASS rmac_a1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` finds no cell added, removed, resized or moved and A0's ports,
+clock tree, pins, pin order, outline, base layers and V7 to M9 unchanged;
+76 nets are rerouted. Clock pin slew at TT is 52.3 ps, port skew 44.8 ps
+at SS. DRC judges no marker (95,999 markers in the rules that are not
+judged, 6 more than A0's). The project's scripts on A1:
+
+.. code-block:: text
+
+   PASS utilization 45.5% (cells 12295 um2, macros 25281 um2, core 82530 um2, plan at the final database 46 +/- 2%)
+   PASS spares used by the ECO: 36 of 2037, left out below, 0 not spares []
+   PASS spare gates and flops: 2001 in 291 clusters
+   PASS coverage: worst point (67, 81) is 19.47 um from a spare, 0 of 82800 points beyond 20 um
+   PASS spare gates and flops 267.8 um2 are 2.18% of 12295 um2 of cells (2% wanted)
+   PASS vt: RVT 73312, LVT 9141, SLVT 5558, other 0, SLVT 6.3% of 88011 cells (35% allowed)
+   PASS scan shift: 16 chains, 12030 flops, 210 s
+   PASS reset: no control output unknown after reset, 28 s
+   PASS 23 non-routing layers with shapes, 19 routing layers left out
+   PASS layer XOR: 0 failures
+   reserve       24     1  spare_103_inv spare_103_mux ...
+   flag          10     1  spare_15_buf spare_188_mux ...
+   PASS each change uses at most 30 spare gates
+
+So A0 keeps 2.21% and A1, after its ECO, 2.18% of cell area in spare gates
+and flops (2% wanted), every core point within 20 um of a spare.
+
+CI from a clean clone of ea47ff5 (``.ci/run``, empty ``HOME``,
+``CORES=3``) passed in 886 s, beside A1's sign-off. The hand-off views of
+both databases are in run record views_7.
+
+This pass is not a release run: A0's stages from global routing on, A1's
+ECO and the two sign-offs ran as separate commands in one build folder,
+which held the ninth pass's synthesis, placement and clock tree.

@@ -402,6 +402,28 @@ of standard cells. A dash marks a figure the run did not reach.
      - 0 router markers; sign-off drc and lvs pass
      - 11,955 (sign-off)
      - full_pass_10.rst
+   * - tenth full pass, A1
+     - ea47ff5 (A1's held-net routing writes its wires past a marker
+       against a held net), on the tenth pass's A0 database
+     - SIGNOFF PASS rmac_a1: 29 passed; 0 markers at new shapes after two
+       rounds; layer XOR empty; spare gates and flops 2.18%
+     - +6.5 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - -
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,955 (sign-off)
+     - full_pass_10.rst
+   * - views of the tenth full pass
+     - ea47ff5
+     - every view of both revisions made and read back
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - views_7.rst
 
 Function runs
 -------------
@@ -432,7 +454,8 @@ Function runs
        3505052 (20 min 43 s, with nothing beside it); c78886f, after the
        single-call release run (22 min 19 s); 98c873a, with the register
        port mend (16 min 29 s at ``CORES=3``, beside the eighth pass's
-       detailed routing)
+       detailed routing); ea47ff5, after the tenth full pass (14 min
+       46 s at ``CORES=3``, beside A1's sign-off)
      - passed each time in about 25 minutes (bb2cfd4: 23 minutes at
        ``CORES=3``; 8b980cb: 25 minutes at ``CORES=4``; ad627d1: 32 minutes
        at ``CORES=4`` beside a sign-off run, every check passing and no

@@ -19,7 +19,13 @@ standard cells by density, spare cells in green.
 
 **Revision A0 (`rmac`) of main is signed off: `SIGNOFF PASS rmac`** on the
 tenth full pass (runs/full_pass_10.rst), the flow at 6582291, the RTL of
-98c873a. Revision A1 (`rmac_a1`) is not yet signed off on this database: its ECO stage was run on it, and its sign-off follows; the A1 column says what is judged so far.
+98c873a. **Revision A1 (`rmac_a1`), the metal-only change made again on
+that database, is signed off too: `SIGNOFF PASS rmac_a1`**, with its layer
+XOR against A0 empty and 2.18% of cell area left in spare gates and flops
+after its ECO. Every script of the project's own passes on both. These are
+separate runs on one build folder (A0's stages from the ninth pass's clock
+tree on, A1's ECO, both sign-offs), not one `make signoff` from a clean
+clone; that release run has not been made for main.
 
 Main differs from release 1.0 (3505052) in its RTL, its spare cells and its
 flow:
@@ -52,35 +58,36 @@ Every figure in the table comes from the tenth full pass
 
 | target | specification | A0 (`rmac`) | A1 (`rmac_a1`) | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | not yet run on this database | full_pass_10 |
-| core clock | 900 MHz at SS (constrained at 1110 ps) | setup slack +6.5 ps, hold +4.2 ps, worst of `func` and `shift` at SS, TT and FF (55,032 timed endpoints) | not yet judged on this database | full_pass_10 |
-| register clock | 100 MHz, asynchronous | crossings 8 of 8 | not yet judged on this database | full_pass_10 |
-| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | not yet judged on this database | full_pass_10 |
-| hit latency | at most 6 cycles | 5 cycles | not yet judged on this database | full_pass_10 |
-| cells | about 50,000 (ceiling 100,000) | 66,999 cells in sign-off's size check (buffers and ties aside); 88,011 placed cells | not yet judged on this database | full_pass_10 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | full_pass_10 |
+| core clock | 900 MHz at SS (constrained at 1110 ps) | setup slack +6.5 ps, hold +4.2 ps, worst of `func` and `shift` at SS, TT and FF (55,032 timed endpoints) | setup +6.5 ps, hold +4.3 ps (55,036 timed endpoints) | full_pass_10 |
+| register clock | 100 MHz, asynchronous | crossings 8 of 8 | crossings 8 of 8 | full_pass_10 |
+| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | 57.66 GB/s (A1's bench) | full_pass_10 |
+| hit latency | at most 6 cycles | 5 cycles | 5 cycles | full_pass_10 |
+| cells | about 50,000 (ceiling 100,000) | 66,999 cells in sign-off's size check (buffers and ties aside); 88,011 placed cells | 66,859 cells in the size check of A1's resynthesized netlist; the same 88,011 placed cells | full_pass_10 |
 | die area | at most 85,700 um2 | 85,651 um2 (578.88 x 147.96 um) | the same outline | full_pass_10 |
 | utilization | 46% | 45.5% of the core (cells 12,295 um2, macros 25,281 um2, core 82,530 um2) | 45.5% | full_pass_10 |
 | SLVT share | at most 35% of cells | 6.3% | 6.3% | full_pass_10 |
-| spare cells | gates and flops at 2% of cell area, every point within 20 um | spare gates and flops 2.21% of cell area (271.5 um2 of 12,295 um2, tie cells not counted), worst point 19.45 um | not yet judged on this database | full_pass_10 |
-| metal-only change | at most 30 spare gates per change, no cell added, moved, resized or removed | - | reserve 24 gates and 1 flop, flag 10 gates and 1 flop (`a1_rewire`); 75 nets rerouted in two rounds, 0 markers of the router's rule check at new shapes; not yet judged by sign-off | full_pass_10 |
-| routing layers | signals on M1 to M7 | M2 to M7; 0 router markers; sign-off's routing check passes | not yet judged on this database | full_pass_10 |
-| static IR drop | within 3% per rail | VDD 1.20%, VSS 1.15%, fed at the bump sites | not yet judged on this database | full_pass_10 |
-| clocks | port registers within 55.5 ps of the mean; clock pin slew at TT at most 60 ps | port skew 44.8 ps at SS, 35.7 at TT, 35.6 at FF; clock pin slew 52.1 ps at TT | not yet judged on this database | full_pass_10 |
-| electrical | Liberty and SDC limits, a buffer at every port | worst signal slew 292.8 ps at SS, 259.3 ps at FF (320 allowed), every port buffered | not yet judged on this database | full_pass_10 |
-| DRC, LVS, antennas | sign-off | DRC passes (0 judged markers; 95,993 markers in 16 rules that stock blocks also break are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins); antenna not applicable (the kit has no antenna rules) | not yet judged on this database | full_pass_10 |
-| power | reported | 142.1 mW on the workload at TT | not yet judged on this database | full_pass_10 |
-| testbench | all runs pass | 16 of 16 items pass | not yet judged on this database | full_pass_10 |
-| gate-level simulation | the bench on both netlists | 24 of 24 (12 runs each on the synthesized and the final netlist) | not yet judged on this database | full_pass_10 |
-| coverage | 90% lines and branches | pass (coverage 3 of 3); 99.7% lines, 99.3% branches in the bench run of 98c873a | not yet judged on this database | full_pass_10 |
-| mutants | 26 of 30 and 14 of 20 | pass (mutants 2 of 2); 30 of 30 and 19 of 20 at 98c873a, the survivor shown unobservable at the ports | not yet judged on this database | full_pass_10; mutants_2 |
-| scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,030 flops shift; no control output unknown | not yet judged on this database | full_pass_10 |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, each read back | not made from this pass's database; those of views_6 are release 1.0's | not made from this pass's database | views_6 |
+| spare cells | gates and flops at 2% of cell area, every point within 20 um | spare gates and flops 2.21% of cell area (271.5 um2 of 12,295 um2, tie cells not counted), worst point 19.45 um | 2.18% of cell area in spare gates and flops (267.8 um2), worst point 19.47 um, with the 36 spares that the ECO took left out | full_pass_10 |
+| metal-only change | at most 30 spare gates per change, no cell added, moved, resized or removed | - | reserve 24 gates and 1 flop, flag 10 gates and 1 flop; 0 cells added, removed, resized or moved; 76 nets rerouted; XOR of 23 non-routing layers against A0 empty | full_pass_10 |
+| routing layers | signals on M1 to M7 | M2 to M7; 0 router markers; sign-off's routing check passes | M2 to M7; 0 router markers, 0 markers of the router's rule check at new shapes after two rounds; sign-off's routing check passes | full_pass_10 |
+| static IR drop | within 3% per rail | VDD 1.20%, VSS 1.15%, fed at the bump sites | VDD 1.20%, VSS 1.15% | full_pass_10 |
+| clocks | port registers within 55.5 ps of the mean; clock pin slew at TT at most 60 ps | port skew 44.8 ps at SS, 35.7 at TT, 35.6 at FF; clock pin slew 52.1 ps at TT | port skew 44.8 ps at SS, 35.7 at TT, 35.6 at FF; clock pin slew 52.3 ps at TT (the clock tree is A0's, unchanged) | full_pass_10 |
+| electrical | Liberty and SDC limits, a buffer at every port | worst signal slew 292.8 ps at SS, 259.3 ps at FF (320 allowed), every port buffered | worst signal slew 292.8 ps at SS (electrical 13 of 13) | full_pass_10 |
+| DRC, LVS, antennas | sign-off | DRC passes (0 judged markers; 95,993 markers in 16 rules that stock blocks also break are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins); antenna not applicable (the kit has no antenna rules) | DRC passes (0 judged markers; 95,999 not judged, as for A0); LVS passes; antenna not applicable | full_pass_10 |
+| power | reported | 142.1 mW on the workload at TT | 142.1 mW | full_pass_10 |
+| testbench | all runs pass | 16 of 16 items pass | 16 of 16 on A1's bench, with the directed tests of both changes | full_pass_10 |
+| gate-level simulation | the bench on both netlists | 24 of 24 (12 runs each on the synthesized and the final netlist) | 24 of 24 | full_pass_10 |
+| coverage | 90% lines and branches | pass (coverage 3 of 3); 99.7% lines, 99.3% branches in the bench run of 98c873a | 99.7% lines, 99.3% branches | full_pass_10 |
+| mutants | 26 of 30 and 14 of 20 | pass (mutants 2 of 2); 30 of 30 and 19 of 20 at 98c873a, the survivor shown unobservable at the ports | 96.7% and 95.0% (mutants 2 of 2) | full_pass_10; mutants_2 |
+| scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,030 flops shift; no control output unknown | the same on A1's final netlist | full_pass_10 |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, each read back | all made and read back by `make views` from this pass's final database | all made and read back by the same `make views`, from this pass's A1 database | views_7 |
 | protocol models | pass | `make model` passes | - | protocol models note |
 
 What is open or weak:
 
-- the hand-off views (`make views`) have not been made from the tenth
-  pass's databases;
+- main has no release run: its figures come from separate runs on one
+  build folder, where release 1.0's came from one `make signoff` in a clean
+  clone;
 - the ECO stage's timing repair on the routed database is held off: A0
   meets every target without it, and a routing round in the database
   costs about a full detailed route and can stop on DRT-1231 at a net that
@@ -97,8 +104,8 @@ What is open or weak:
 - the A0 views are built again on every `make views`, since their rules
   follow the dates that each make renews on A0's kept stages; A1's ECO
   stage follows its inputs' content;
-- CI (`.ci/run` with an empty `HOME`) last passed from a clean clone of
-  98c873a, in 16 min 29 s; it has not been run at 6582291 or later.
+- CI (`.ci/run` with an empty `HOME`) passed from a clean clone of
+  ea47ff5 in 14 min 46 s, beside A1's sign-off and the views.
 
 ## Layout of the repository
 
