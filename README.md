@@ -48,6 +48,11 @@ flow:
   on 18 inputs of a 113-load net, 320 allowed, which the global-route
   estimate had put below 224 ps).
 
+No ECO script or patch of release 1.0 became unneeded: the A1 patches and
+scripts in `eco/` made A1 again on the new A0 database, with one change to
+the held-net routing step (it now passes a marker against a held net on to
+the next round instead of stopping).
+
 Release 1.0 (3505052, runs/release_3.rst) stays as it was: both revisions
 signed off from one `make signoff` in a clean clone, with the RTL before
 these mends.
