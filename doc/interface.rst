@@ -840,7 +840,7 @@ abandoned from the master's point of view, and the master must restart it
 after the reset. The core side finishes any access whose request it has
 already seen, so a write may have been performed, and lowers its acknowledge
 once it sees the request low. The held access changes only when a request is
-accepted, so the core never samples it while the reset is asserted. The
+accepted, so it is stable whenever the core samples it. The
 register side takes no new request until the acknowledge it sees from the core
 is low. A request raised in the first
 ``reg_clk`` cycle after the reset, with no access abandoned, is taken at once.

@@ -374,10 +374,8 @@ High-fanout nets
 
 The flow's repair after global routing aims 20% inside the kit's 320 ps
 slew limit on global-route estimates, which do not see the slew of a long
-routed tree through a large group of loads: the ninth full pass's
-net16626, 113 loads of a BUFx10 placement repair buffer, read 327.7 ps at
-FF at its far inputs once routed, while the estimate had put every input
-of it below 224 ps. Before global routing, every signal net of more than
+routed tree through a large group of loads. Before global routing, every
+signal net of more than
 100 loads whose driver is a combinational cell with one output therefore
 has its driver cloned (``flow/grt_fanout.tcl``): the loads are split along
 the longer side of their box into near-equal groups of at most 40, and each
@@ -414,9 +412,7 @@ On the fourth pass the repair's detailed route took guides for the whole
 block and did not converge (1.1 million markers 30% through its first
 iteration), so the repair is held off and the stage only reports what
 misses; the last misses are fixed before detailed routing. The stage reads
-its extracted parasitics for each corner: read once without a corner, they
-left the fast corner without them, and the judgement of the ninth full
-pass counted no slew miss where sign-off found 18 at FF.
+its extracted parasitics for each corner.
 
 Cell and area budget
 --------------------
