@@ -23,7 +23,7 @@ the test, model or run that covers it.
   them. Their status is from the tenth full pass (run record
   full_pass_10: SIGNOFF PASS for A0 and A1 on the RTL of 98c873a and the
   flow of 6582291, as separate runs in one build folder, not a release
-  run) unless a row names another run.
+  run, so main is not signed off) unless a row names another run.
 
 The status is "covered" where the named test or run exists and passes now,
 "planned" where it still has to run, and "open" where a run has shown the fix

@@ -17,15 +17,17 @@ standard cells by density, spare cells in green.
 
 ## Status
 
-**Revision A0 (`rmac`) of main is signed off: `SIGNOFF PASS rmac`** on the
-tenth full pass (runs/full_pass_10.rst), the flow at 6582291, the RTL of
-98c873a. **Revision A1 (`rmac_a1`), the metal-only change made again on
-that database, is signed off too: `SIGNOFF PASS rmac_a1`**, with its layer
-XOR against A0 empty and 2.18% of cell area left in spare gates and flops
-after its ECO. Every script of the project's own passes on both. These are
-separate runs on one build folder (A0's stages from the ninth pass's clock
+**Main is not signed off.** The requirements sign a design off by one
+`make signoff` from a clean checkout that gives SIGNOFF PASS at every level
+with the project's scripts passing, and main has not had that run. Its
+figures in the table come from the tenth full pass
+(runs/full_pass_10.rst), the flow at 6582291 and the RTL of 98c873a:
+`SIGNOFF PASS rmac` and `SIGNOFF PASS rmac_a1` there, with A1's layer XOR
+against A0 empty, 2.18% of cell area left in spare gates and flops after
+A1's ECO, and every script of the project's own passing on both. Those were
+separate runs in one build folder (A0's stages from the ninth pass's clock
 tree on, A1's ECO, both sign-offs), not one `make signoff` from a clean
-clone; that release run has not been made for main.
+clone.
 
 Main differs from release 1.0 (3505052) in its RTL, its spare cells and its
 flow:
@@ -40,13 +42,10 @@ flow:
   release 1.0 had 2.01% of cell area in spare gates and flops in A0 and
   1.99% in A1, so its A1 missed the 2% spare share.
 - The tree step moves a gated leaf buffer to its registers where the tree
-  builder left it far from them (eighth pass: 69.0 ps of clock pin slew at
-  TT on six merge line registers, 60 allowed).
+  builder left it far from them (`flow/cts_sinks.tcl`).
 - Before global routing, the driver of every signal net of more than 100
   loads is cloned into groups of at most 40, each copy at its group's
-  centre (`flow/grt_fanout.tcl`; ninth pass: 327.7 ps of signal slew at FF
-  on 18 inputs of a 113-load net, 320 allowed, which the global-route
-  estimate had put below 224 ps).
+  centre (`flow/grt_fanout.tcl`).
 
 No ECO script or patch of release 1.0 became unneeded: the A1 patches and
 scripts in `eco/` made A1 again on the new A0 database, with one change to
@@ -58,8 +57,8 @@ signed off from one `make signoff` in a clean clone, with the RTL before
 these mends.
 
 Every figure in the table comes from the tenth full pass
-(runs/full_pass_10.rst) unless the column "run" names another record in
-`runs/`.
+(runs/full_pass_10.rst), which is not a release run, unless the column
+"run" names another record in `runs/`.
 
 | target | specification | A0 (`rmac`) | A1 (`rmac_a1`) | run |
 |---|---|---|---|---|
@@ -90,9 +89,9 @@ Every figure in the table comes from the tenth full pass
 
 What is open or weak:
 
-- main has no release run: its figures come from separate runs on one
-  build folder, where release 1.0's came from one `make signoff` in a clean
-  clone;
+- main is not signed off: it has had no `make signoff` from a clean
+  checkout, and its figures come from separate runs on one build folder,
+  where release 1.0's came from one `make signoff` in a clean clone;
 - the ECO stage's timing repair on the routed database is held off: A0
   meets every target without it, and a routing round in the database
   costs about a full detailed route and can stop on DRT-1231 at a net that
