@@ -20,10 +20,9 @@ the test, model or run that covers it.
   with the RTL's assertions on.
 * ``make model`` runs the two protocol models, and both pass.
 * Layout and timing items name the script or sign-off check that measures
-  them. Their status is from the tenth full pass (run record
-  full_pass_10: SIGNOFF PASS for A0 and A1 on the RTL of 98c873a and the
-  flow of 6582291, as separate runs in one build folder, not a release
-  run, so main is not signed off) unless a row names another run.
+  them. Their status is from the release run of main (run record
+  release_4: SIGNOFF PASS for A0 and A1 from one ``make signoff`` from a
+  clean checkout of 4ee09e5) unless a row names another run.
 
 The status is "covered" where the named test or run exists and passes now,
 "planned" where it still has to run, and "open" where a run has shown the fix
@@ -135,7 +134,7 @@ to be short.
      - ``scripts/check_spares.py`` on the placed and final layout
      - covered: passes on the final layout (worst point 19.45 um, spare
        gates and flops 2.21% of cell area, 2.18% in A1 after its ECO, run
-       record full_pass_10)
+       record release_4)
    * - DR-10
      - Fed at one point a bump at a 50 um pitch, the slices' macro power
        density gives an estimated 3.1 to 3.4% static drop.
@@ -145,7 +144,7 @@ to be short.
        the macros' current first.
      - sign-off check ``ir``
      - covered: 1.20% on VDD and 1.15% on VSS, fed at the bump sites (run
-       record full_pass_10)
+       record release_4)
    * - DR-11
      - Synthesis folds "tracker not full" into the match logic, leaving only
        the high-fanout allocate enable for A1 to cut, which a spare gate
@@ -157,7 +156,7 @@ to be short.
        ``a_permit_free`` (every run), then the A1 ECO script with sign-off
        checks ``equiv``, ``rtl`` and ``slack`` on A1
      - covered: A1's routed database signs off, ``equiv``, ``rtl`` and
-       ``slack`` passing (setup +6.5 ps at SS; run record full_pass_10). A
+       ``slack`` passing (setup +6.5 ps at SS; run record release_4). A
        reserve decoded from the count missed setup by 61 ps at
        global routing, because the free count's flops sit about 200 um from
        the permit flop (run record a1_spares_1). The reserve is now a register
@@ -180,7 +179,7 @@ to be short.
        sized for 12,800 um2 of final cells, 574.56 x 143.64 um.
      - ``scripts/check_floorplan.py`` at placement and on the final layout
      - covered: 45.5% on the final layout (12,295 um2 of cells, run
-       record full_pass_10), within 46 +/- 2%
+       record release_4), within 46 +/- 2%
    * - DR-14
      - A 1.111 ns period rounds to 1.112 ns in simulation, which gives
        57.55 GB/s, below 57.6.
@@ -198,7 +197,7 @@ to be short.
        127 ps; after the RTL changes placement reads -1.1 ps at SS with
        ideal clocks, and the worst tag-macro path (to the allocate permit)
        has +8.3 ps; at sign-off on the routed layout every setup path is met,
-       +6.5 ps at worst (run record full_pass_10; +6.7 ps in release_3)
+       +6.5 ps at worst (run record release_4; +6.7 ps in release_3)
    * - DR-16
      - Port register skew was measured against the port registers' own mean
        arrival.
@@ -207,9 +206,9 @@ to be short.
        ``core_clk`` registers, at every corner.
      - sign-off check ``clocks``
      - covered: every port register within 55.5 ps of the mean at SS, TT
-       and FF (44.8, 35.7 and 35.6 ps at worst) at sign-off of the tenth
-       pass, after late leaves were fed from near the mean (run records
-       full_pass_10, release_3, full_pass_7 and full_pass_4; 48.4 ps
+       and FF (44.8, 35.7 and 35.6 ps at worst) at sign-off of the release
+       run of main, after late leaves were fed from near the mean (run records
+       release_4, release_3, full_pass_7 and full_pass_4; 48.4 ps
        at SS in full_pass_5, 77.0 ps in full_pass_3)
    * - SR-1
      - A lookup accepted the cycle after a write-through of the same line
@@ -352,7 +351,7 @@ Known gaps in verification
 * A random start state before reset is reached only by sign-off's gate-level
   simulation, which ran every bench test on the synthesized and the final
   netlist from three random starts and from all ones, and passed (run
-  records full_pass_10 and release_3). The RTL runs start from the
+  records release_4 and release_3). The RTL runs start from the
   simulator's initial values, ``reg_reset`` after 30 cycles without reset.
   A write held in the register side before both resets is reached through the
   ports in ``reg_reset`` (the core held in reset while the write is taken), not

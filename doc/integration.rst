@@ -217,11 +217,11 @@ estimates there.
 
 The views handed to the chip are those of the run that signs each revision
 off, and the runs table names that run. Both revisions' views come from
-the final databases of the tenth full pass (run record full_pass_10), which
-passed sign-off for A0 and A1 on the RTL of 98c873a in separate runs; ``make views`` made each view
-and read it back in that pass's work folder (run record "Hand-off views of
-the tenth full pass"). Release 1.0's views came in the same way from its
-release run (commit 3505052, run record release_3).
+the final databases of the release run of main (commit 4ee09e5, run record
+release_4), which signed A0 and A1 off by one ``make signoff`` from a clean
+checkout; ``make views`` made each view and read it back in that run's work
+folder. Release 1.0's views came in the same way from its release run
+(commit 3505052, run record release_3).
 
 Revision A1 is a metal-only change of A0 with the same footprint, pins, pin
 order and cell placement, so its LEF and GDS outline and its pins equal A0's.
@@ -234,10 +234,9 @@ Status
 ======
 
 The block is not signed off until one full sign-off run passes at every level.
-Revision A0 and revision A1 of main are not signed off: they passed
-sign-off (SIGNOFF PASS for both) on the tenth full pass, run record
-full_pass_10, but as separate runs in one build folder, not as one
-``make signoff`` from a clean checkout. Release 1.0, commit 3505052, was signed off by one release
+Revision A0 and revision A1 of main are signed off: SIGNOFF PASS for both
+from one ``make signoff`` from a clean checkout of 4ee09e5 (run record
+release_4). Release 1.0, commit 3505052, was signed off by its own release
 run (run record release_3).
 For what is met and what is still open, see the Status section of the
 project overview, and for each finding the design review.

@@ -424,6 +424,39 @@ of standard cells. A dash marks a figure the run did not reach.
      - -
      - -
      - views_7.rst
+   * - release run of main, A0
+     - 4ee09e5, one ``make signoff CORES=12`` in a clean clone
+     - SIGNOFF PASS rmac: 27 passed (lock passed in the workspace);
+       own scripts pass; final database equal to the tenth pass's
+     - +6.5 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,955 (sign-off)
+     - release_4.rst
+   * - release run of main, A1
+     - 4ee09e5, the same ``make signoff``
+     - SIGNOFF PASS rmac_a1: 28 passed (lock passed in the workspace);
+       0 markers at new shapes after two rounds; layer XOR empty; spare
+       gates and flops 2.18%
+     - +6.5 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - -
+     - 0 router markers; sign-off drc and lvs pass
+     - 11,955 (sign-off)
+     - release_4.rst
+   * - views of the release run of main
+     - 4ee09e5
+     - every view of both revisions made and read back
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release_4.rst
 
 Function runs
 -------------
@@ -455,7 +488,8 @@ Function runs
        single-call release run (22 min 19 s); 98c873a, with the register
        port mend (16 min 29 s at ``CORES=3``, beside the eighth pass's
        detailed routing); ea47ff5, after the tenth full pass (14 min
-       46 s at ``CORES=3``, beside A1's sign-off)
+       46 s at ``CORES=3``, beside A1's sign-off); 0632b3c (13 min 44 s
+       at ``CORES=3``, beside the start of main's release run)
      - passed each time in about 25 minutes (bb2cfd4: 23 minutes at
        ``CORES=3``; 8b980cb: 25 minutes at ``CORES=4``; ad627d1: 32 minutes
        at ``CORES=4`` beside a sign-off run, every check passing and no

@@ -11,23 +11,18 @@ sixteen 256x128 data macros and four 256x64 tag macros in a 4:1 strip.
 
 ![final layout](runs/full_pass_10.png)
 
-The picture is A0's final database from the tenth full pass
-(runs/full_pass_10.rst), drawn by `scripts/layout_png.py`: macros in blue,
-standard cells by density, spare cells in green.
+The picture is A0's final database from the release run of main
+(runs/release_4.rst; the database and the picture equal the tenth full
+pass's, whose file name it keeps), drawn by `scripts/layout_png.py`:
+macros in blue, standard cells by density, spare cells in green.
 
 ## Status
 
-**Main is not signed off.** The requirements sign a design off by one
-`make signoff` from a clean checkout that gives SIGNOFF PASS at every level
-with the project's scripts passing, and main has not had that run. Its
-figures in the table come from the tenth full pass
-(runs/full_pass_10.rst), the flow at 6582291 and the RTL of 98c873a:
-`SIGNOFF PASS rmac` and `SIGNOFF PASS rmac_a1` there, with A1's layer XOR
-against A0 empty, 2.18% of cell area left in spare gates and flops after
-A1's ECO, and every script of the project's own passing on both. Those were
-separate runs in one build folder (A0's stages from the ninth pass's clock
-tree on, A1's ECO, both sign-offs), not one `make signoff` from a clean
-clone.
+**Revisions A0 (`rmac`) and A1 (`rmac_a1`) of main are signed off:
+`SIGNOFF PASS rmac` and `SIGNOFF PASS rmac_a1` from one `make signoff` in
+a clean clone of 4ee09e5** (runs/release_4.rst), with every script of the
+project's own passing on both, A1's layer XOR against A0 empty, and spare
+gates and flops at 2.21% of cell area in A0 and 2.18% in A1 after its ECO.
 
 Main differs from release 1.0 (3505052) in its RTL, its spare cells and its
 flow:
@@ -56,46 +51,43 @@ Release 1.0 (3505052, runs/release_3.rst) stays as it was: both revisions
 signed off from one `make signoff` in a clean clone, with the RTL before
 these mends.
 
-Every figure in the table comes from the tenth full pass
-(runs/full_pass_10.rst), which is not a release run, unless the column
-"run" names another record in `runs/`.
+Every figure in the table comes from the release run of main
+(runs/release_4.rst) unless the column "run" names another record in
+`runs/`.
 
 | target | specification | A0 (`rmac`) | A1 (`rmac_a1`) | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | full_pass_10 |
-| core clock | 900 MHz at SS (constrained at 1110 ps) | setup slack +6.5 ps, hold +4.2 ps, worst of `func` and `shift` at SS, TT and FF (55,032 timed endpoints) | setup +6.5 ps, hold +4.3 ps (55,036 timed endpoints) | full_pass_10 |
-| register clock | 100 MHz, asynchronous | crossings 8 of 8 | crossings 8 of 8 | full_pass_10 |
-| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | 57.66 GB/s (A1's bench) | full_pass_10 |
-| hit latency | at most 6 cycles | 5 cycles | 5 cycles | full_pass_10 |
-| cells | about 50,000 (ceiling 100,000) | 66,999 cells in sign-off's size check (buffers and ties aside); 88,011 placed cells | 66,859 cells in the size check of A1's resynthesized netlist; the same 88,011 placed cells | full_pass_10 |
-| die area | at most 85,700 um2 | 85,651 um2 (578.88 x 147.96 um) | the same outline | full_pass_10 |
-| utilization | 46% | 45.5% of the core (cells 12,295 um2, macros 25,281 um2, core 82,530 um2) | 45.5% | full_pass_10 |
-| SLVT share | at most 35% of cells | 6.3% | 6.3% | full_pass_10 |
-| spare cells | gates and flops at 2% of cell area, every point within 20 um | spare gates and flops 2.21% of cell area (271.5 um2 of 12,295 um2, tie cells not counted), worst point 19.45 um | 2.18% of cell area in spare gates and flops (267.8 um2), worst point 19.47 um, with the 36 spares that the ECO took left out | full_pass_10 |
-| metal-only change | at most 30 spare gates per change, no cell added, moved, resized or removed | - | reserve 24 gates and 1 flop, flag 10 gates and 1 flop; 0 cells added, removed, resized or moved; 76 nets rerouted; XOR of 23 non-routing layers against A0 empty | full_pass_10 |
-| routing layers | signals on M1 to M7 | M2 to M7; 0 router markers; sign-off's routing check passes | M2 to M7; 0 router markers, 0 markers of the router's rule check at new shapes after two rounds; sign-off's routing check passes | full_pass_10 |
-| static IR drop | within 3% per rail | VDD 1.20%, VSS 1.15%, fed at the bump sites | VDD 1.20%, VSS 1.15% | full_pass_10 |
-| clocks | port registers within 55.5 ps of the mean; clock pin slew at TT at most 60 ps | port skew 44.8 ps at SS, 35.7 at TT, 35.6 at FF; clock pin slew 52.1 ps at TT | port skew 44.8 ps at SS, 35.7 at TT, 35.6 at FF; clock pin slew 52.3 ps at TT (the clock tree is A0's, unchanged) | full_pass_10 |
-| electrical | Liberty and SDC limits, a buffer at every port | worst signal slew 292.8 ps at SS, 259.3 ps at FF (320 allowed), every port buffered | worst signal slew 292.8 ps at SS (electrical 13 of 13) | full_pass_10 |
-| DRC, LVS, antennas | sign-off | DRC passes (0 judged markers; 95,993 markers in 16 rules that stock blocks also break are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins); antenna not applicable (the kit has no antenna rules) | DRC passes (0 judged markers; 95,999 not judged, as for A0); LVS passes; antenna not applicable | full_pass_10 |
-| power | reported | 142.1 mW on the workload at TT | 142.1 mW | full_pass_10 |
-| testbench | all runs pass | 16 of 16 items pass | 16 of 16 on A1's bench, with the directed tests of both changes | full_pass_10 |
-| gate-level simulation | the bench on both netlists | 24 of 24 (12 runs each on the synthesized and the final netlist) | 24 of 24 | full_pass_10 |
-| coverage | 90% lines and branches | pass (coverage 3 of 3); 99.7% lines, 99.3% branches in the bench run of 98c873a | 99.7% lines, 99.3% branches | full_pass_10 |
-| mutants | 26 of 30 and 14 of 20 | pass (mutants 2 of 2); 30 of 30 and 19 of 20 at 98c873a, the survivor shown unobservable at the ports | 96.7% and 95.0% (mutants 2 of 2) | full_pass_10; mutants_2 |
-| scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,030 flops shift; no control output unknown | the same on A1's final netlist | full_pass_10 |
-| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, each read back | all made and read back by `make views` from this pass's final database | all made and read back by the same `make views`, from this pass's A1 database | views_7 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (`lock`, not applicable in the clone, passes in the workspace) | SIGNOFF PASS, 28 checks passed (`lock` as for A0) | release_4 |
+| core clock | 900 MHz at SS (constrained at 1110 ps) | setup slack +6.5 ps, hold +4.2 ps, worst of `func` and `shift` at SS, TT and FF (55,032 timed endpoints) | setup +6.5 ps, hold +4.3 ps (55,036 timed endpoints) | release_4 |
+| register clock | 100 MHz, asynchronous | crossings 8 of 8 | crossings 8 of 8 | release_4 |
+| hit bandwidth | at least 57.6 GB/s | 57.66 GB/s | 57.66 GB/s (A1's bench) | release_4 |
+| hit latency | at most 6 cycles | 5 cycles | 5 cycles | release_4 |
+| cells | about 50,000 (ceiling 100,000) | 66,999 cells in sign-off's size check (buffers and ties aside); 88,011 placed cells | 66,859 cells in the size check of A1's resynthesized netlist; the same 88,011 placed cells | release_4 |
+| die area | at most 85,700 um2 | 85,651 um2 (578.88 x 147.96 um) | the same outline | release_4 |
+| utilization | 46% | 45.5% of the core (cells 12,295 um2, macros 25,281 um2, core 82,530 um2) | 45.5% | release_4 |
+| SLVT share | at most 35% of cells | 6.3% | 6.3% | release_4 |
+| spare cells | gates and flops at 2% of cell area, every point within 20 um | spare gates and flops 2.21% of cell area (271.5 um2 of 12,295 um2, tie cells not counted), worst point 19.45 um | 2.18% of cell area in spare gates and flops (267.8 um2), worst point 19.47 um, with the 36 spares that the ECO took left out | release_4 |
+| metal-only change | at most 30 spare gates per change, no cell added, moved, resized or removed | - | reserve 24 gates and 1 flop, flag 10 gates and 1 flop; 0 cells added, removed, resized or moved; 76 nets rerouted; XOR of 23 non-routing layers against A0 empty | release_4 |
+| routing layers | signals on M1 to M7 | M2 to M7; 0 router markers; sign-off's routing check passes | M2 to M7; 0 router markers, 0 markers of the router's rule check at new shapes after two rounds; sign-off's routing check passes | release_4 |
+| static IR drop | within 3% per rail | VDD 1.20%, VSS 1.15%, fed at the bump sites | VDD 1.20%, VSS 1.15% | release_4 |
+| clocks | port registers within 55.5 ps of the mean; clock pin slew at TT at most 60 ps | port skew 44.8 ps at SS, 35.7 at TT, 35.6 at FF; clock pin slew 52.1 ps at TT | port skew 44.8 ps at SS, 35.7 at TT, 35.6 at FF; clock pin slew 52.3 ps at TT (the clock tree is A0's, unchanged) | release_4 |
+| electrical | Liberty and SDC limits, a buffer at every port | worst signal slew 292.8 ps at SS, 259.3 ps at FF (320 allowed), every port buffered | worst signal slew 292.8 ps at SS (electrical 13 of 13) | release_4 |
+| DRC, LVS, antennas | sign-off | DRC passes (0 judged markers; 95,993 markers in 16 rules that stock blocks also break are not judged); LVS passes (the kit has no LVS deck: metal and vias traced to the cells' pins); antenna not applicable (the kit has no antenna rules) | DRC passes (0 judged markers; 95,999 not judged, as for A0); LVS passes; antenna not applicable | release_4 |
+| power | reported | 142.1 mW on the workload at TT | 142.1 mW | release_4 |
+| testbench | all runs pass | 16 of 16 items pass | 16 of 16 on A1's bench, with the directed tests of both changes | release_4 |
+| gate-level simulation | the bench on both netlists | 24 of 24 (12 runs each on the synthesized and the final netlist) | 24 of 24 | release_4 |
+| coverage | 90% lines and branches | pass (coverage 3 of 3); 99.7% lines, 99.3% branches in the bench run of 98c873a | 99.7% lines, 99.3% branches | release_4 |
+| mutants | 26 of 30 and 14 of 20 | pass (mutants 2 of 2); 30 of 30 and 19 of 20 at 98c873a, the survivor shown unobservable at the ports | 96.7% and 95.0% (mutants 2 of 2) | release_4; mutants_2 |
+| scan and reset (own scripts) | every chain shifts; no control output unknown after reset | 16 chains of 12,030 flops shift; no control output unknown | the same on A1's final netlist | release_4 |
+| hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC per mode, each read back | all made and read back by `make views` from the run's final database | all made and read back by the same `make views`, from the run's A1 database | release_4 |
 | protocol models | pass | `make model` passes | - | protocol models note |
 
 What is open or weak:
 
-- main is not signed off: it has had no `make signoff` from a clean
-  checkout, and its figures come from separate runs on one build folder,
-  where release 1.0's came from one `make signoff` in a clean clone;
 - the ECO stage's timing repair on the routed database is held off: A0
   meets every target without it, and a routing round in the database
   costs about a full detailed route and can stop on DRT-1231 at a net that
-  the edit did not touch (tenth pass's record); the stage judges the routed
+  the edit did not touch (run record full_pass_10); the stage judges the routed
   database in both modes at both corners;
 - the fanout split takes every net of more than 100 loads, by count, not
   by routed slew; a net below that count whose routed tree still breaks
@@ -109,7 +101,7 @@ What is open or weak:
   follow the dates that each make renews on A0's kept stages; A1's ECO
   stage follows its inputs' content;
 - CI (`.ci/run` with an empty `HOME`) passed from a clean clone of
-  ea47ff5 in 14 min 46 s, beside A1's sign-off and the views.
+  0632b3c in 13 min 44 s at `CORES=3`.
 
 ## Layout of the repository
 
