@@ -374,3 +374,10 @@ Known gaps in verification
   between the end of one pass and the start of the next. The sweep slots
   that the running pass takes before the fifteenth bump should cover them,
   but that is not derived in full.
+* One mutant of A1's draw survives A1's bench (mutant 16 in A1's sign-off,
+  run record release_4): entry 22's context compare in the fill tracker
+  reads entry 18's context. No bench run of A1 tells it from the design,
+  so the bench lacks a case with entry 22 in flight whose context differs
+  from entry 18's, and a lookup or flush of entry 22's context that the
+  compare decides. That test is still to be written; sign-off's mutant
+  check passes with it (29 of 30, 85% wanted).

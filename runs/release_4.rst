@@ -195,7 +195,13 @@ A1's final database has the SHA-1
 Sign-off's figures on A1: setup +6.5 ps, hold +4.3 ps; worst signal slew
 292.8 ps at SS; clock pin slew 52.3 ps at TT; port skew 44.8, 35.7 and
 35.6 ps at SS, TT and FF; IR drop 1.20% and 1.15%; power 142.09 mW; drc
-passed with 95,999 markers not judged, in the same 16 rules.
+passed with 95,999 markers not judged, in the same 16 rules. The mutant
+check passed with 29 of 30 mutants of its first draw caught and 19 of 20
+of its control draw (85% and 70% wanted). The survivor of the first draw,
+mutant 16, makes entry 22's context compare in A1's fill tracker read
+entry 18's context; no test of A1's bench catches it, and the design
+review lists it among the known gaps. The control draw's survivor, 103,
+is the one that A0's check also leaves (the epoch table's reset).
 
 The project's own scripts on A1's final database, in the same run (the
 layer XOR's line for each of the 23 layers is left out here; each reads 0

@@ -100,6 +100,10 @@ What is open or weak:
 - the A0 views are built again on every `make views`, since their rules
   follow the dates that each make renews on A0's kept stages; A1's ECO
   stage follows its inputs' content;
+- one mutant of A1's draw survives A1's bench: entry 22's context compare
+  in the fill tracker reading entry 18's context (runs/release_4.rst,
+  design review, Known gaps in verification); the test that would catch
+  it is still to be written;
 - CI (`.ci/run` with an empty `HOME`) passed from a clean clone of
   0632b3c in 13 min 44 s at `CORES=3`.
 
